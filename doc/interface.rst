@@ -60,8 +60,9 @@ cfg_out_valid and cfg_out_data come from flip-flops, and cfg_out_ready drives on
 flip-flops, so a word offered on cfg_out stays until the edge at which cfg_out_ready is high. A skid buffer behind
 cfg_in takes one word per cycle while the decoder can move on, and cfg_in_ready falls when it is full. With
 cfg_out_ready held low, the block takes at most a few more words and then holds cfg_in_ready low. No word is lost
-or repeated. The words forwarded on cfg_out come in the order received, at least two cycles after they were taken.
-The exact delay is not part of the interface.
+or repeated. The words forwarded on cfg_out come in the order received, at least two cycles after they were taken. With
+cfg_out_ready high and no earlier word waiting, a forwarded word is offered on cfg_out no later than the fourth edge
+after it transferred on cfg_in. The exact delay within that bound is not part of the interface.
 
 Packets
 -------
@@ -92,11 +93,14 @@ packet                            applied here                        forwarded 
 status (opcode 3)                 no                                  unchanged
 broadcast write or apply          yes                                 unchanged
 broadcast status request          no                                  unchanged
+broadcast reserved opcode         no                                  unchanged
 hop > 0, not broadcast            no                                  with hop reduced by 1
 hop = 0, write or apply           yes                                 no
 hop = 0, status request           yes                                 a status reply in its place
-hop = 0, reserved opcode          no, and the error bit is set        no
+hop = 0, reserved opcode          no, and status bit 4 is set         no
 ================================  ==================================  ===================================
+
+The rows are taken in this order, so a status packet is forwarded unchanged whatever its other fields hold.
 
 A write puts payload word i into the shadow register at address + i (modulo 64). An apply and a status request
 ignore their payload words, which travel with the packet wherever it goes. The status reply is a header with
@@ -142,8 +146,11 @@ bit    meaning
 5      a pending set is waiting for eq_sync
 =====  ==============================================================
 
-Bits 0 to 4 are sticky and are cleared when a status reply is formed. The legality rules are in the
-specification (Configuration).
+Bits 0 to 4 are sticky and are cleared when a status reply is formed. The reply shows them as they stand after
+its own request header was taken, so a request that cut a packet short reports bit 2. The payload words of a packet
+that is not applied here, a reserved one included, leave with it or are dropped with it, and set no status bit.
+Bit 5 is free in a reply formed within 8 edges after an apply transferred or in the cycle in which an eq_sync takes
+the pending set. The legality rules are in the specification (Configuration).
 
 Applying a configuration
 ------------------------
@@ -155,8 +162,12 @@ row. An eq_sync sampled 1 to 7 edges after that transfer may or may not do so, a
 either. This holds while no word ahead of the apply is waiting for cfg_out. A word waiting there delays the apply
 by the same number of cycles.
 
-After a restart, no row sampled before the restart row leaves the block, dm_valid stays low for the new latency,
-and the restart row is the first to leave, with dm_sync high.
+If the restart row is sampled at edge t0, the outputs after edges up to t0 + 1 still belong to the old stream.
+From edge t0 + 2 dm_valid stays low until the restart row leaves after edge t0 + L, with dm_sync high, and no
+other row sampled before it leaves after edge t0 + 1.
+
+A broadcast apply reaches slice n of a chain at most 4n edges after slice 0 took it, while every cfg_out_ready is
+high. The controller must send it at least 4n + 8 edges before the eq_sync that is to activate it in all slices.
 
 Reset
 -----
@@ -164,9 +175,10 @@ Reset
 The minimum reset pulse is 8 rising edges of clk_core with rst_n low, with the clock running. Let t_r be the first
 rising edge at which rst_n is sampled high:
 
-- rows sampled on eq_* up to edge t_r + 1 are ignored, and the row sampled at t_r + 2 is the first one taken
-- cfg_in_ready is low up to edge t_r + 2 and may be high after it
-- dm_valid and cfg_out_valid are low from the fourth rising edge after rst_n falls until valid data reaches them
+- rows sampled on eq_* up to edge t_r + 2 are ignored, and the row sampled at t_r + 3 is the first one taken
+- cfg_in_ready is low up to edge t_r + 3 and may be high after it
+- cfg_in_ready is low from the third rising edge after rst_n falls, and dm_valid and cfg_out_valid from the fifth,
+  until valid data reaches them
 - all three register sets hold the defaults, no packet is open, the lines are empty and the status bits are clear
 
 A reset in the middle of a packet loses the rest of that packet at this slice. A word that was on cfg_out when

@@ -72,8 +72,8 @@ For every lane of a valid row whose class is QPSK (pilot slots included), with I
 
 - a = (I I - Q Q) >>> 8, from -1024 to 1024
 - b = (I Q) >>> 7, from -2044 to 2048
-- p = (a a - b b) >>> 11, from -2048 to 512
-- r = (a b) >>> 10, from -2048 to 2048
+- p = (a a - b b) >>> 9, from -8192 to 2048
+- r = (a b) >>> 8, from -8192 to 8192
 
 (p, r) is the fourth power of the symbol, scaled. Other lanes and bubbles give (0, 0). The row sum X(c) is the sum
 of (p, r) over the row's 8 lanes, and the flag h(c) is 1 when the row has at least one valid QPSK lane.
@@ -96,8 +96,8 @@ The angle comes from a vectoring CORDIC with the angle θ held in 16 bits (65536
 
 α(i) = R(65536 atan(2^-i) / 2 pi): 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5.
 
-r4 is the carrier phase modulo a quarter turn, in 4096 units. Y fits in 22 bits signed and x and y in 26 bits signed
-over all iterations.
+r4 is the carrier phase modulo a quarter turn, in 4096 units. X fits in 18 bits signed, Y in 24 bits signed, and x
+and y in 26 bits signed over all iterations.
 
 Unwrap
 ------
@@ -112,6 +112,9 @@ The new low 10 bits therefore equal r4, and the top two bits take the carry or b
 cycle in this form (a 10-bit compare and borrow, a 2-bit add and the slip-offset mux). Rows whose window holds no
 valid QPSK lane keep U. U and F are 0 after reset and after every configuration change.
 
+The unwrap also keeps a flag A(c), set once any window up to row c since reset or the last restart has held a valid
+QPSK lane. The interpolator uses it to avoid interpolating from the reset value of U.
+
 The phase used for row c is U(c) + 1024 F(c) mod 4096. F(c) is the value of the F register when row c's anchor is
 taken, and the row carries it as its quadrant tag. The slip corrector sets F (see Slip corrector).
 
@@ -120,7 +123,8 @@ Interpolator and coarse rotation
 
 An anchor stands for the centre of its row, between lanes 3 and 4. For row c:
 
-- D-(c) = U(c) - U(c-1) and D+(c) = U(c+1) - U(c), each modulo 4096 read as a signed 12-bit number
+- D-(c) = U(c) - U(c-1) and D+(c) = U(c+1) - U(c), each modulo 4096 read as a signed 12-bit number, except that
+  D-(c) = 0 when A(c-1) = 0
 - weight w(l) = 2l - 7, so lanes 0 to 3 use D- and lanes 4 to 7 use D+
 - t(l) = w(l) D-(c) for l <= 3, and w(l) D+(c) for l >= 4
 - θ(l) = (U(c) + ((t(l) + 8) >>> 4) + 1024 F(c)) mod 4096
@@ -155,14 +159,19 @@ The nearest-point error of one component x of v(k):
 =========  =========================  ==========================  ======================
 class      n                          level                       distance shift
 =========  =========================  ==========================  ======================
-16QAM      clamp(x >>> 8, -2, 1)      (2n + 1) 128                7
-64QAM      clamp(x >>> 7, -4, 3)      (2n + 1) 64                 5
+16QAM      clamp(x >>> 7, -2, 1)      (2n + 1) 64                 5
+64QAM      clamp(x >>> 6, -4, 3)      (2n + 1) 32                 3
 =========  =========================  ==========================  ======================
 
 e = x - level for each of the two components, and the squared distance is e_I^2 + e_Q^2. It is truncated to 8
 bits: dist(k) = min(255, (e_I^2 + e_Q^2) >> shift). QPSK lanes and bubbles have dist = 0 for every k, and so do the
-symbols of rows before reset or a configuration change. The equalizer must therefore deliver 16QAM points at odd
-multiples of 128 and 64QAM points at odd multiples of 64 in each component.
+symbols of rows before reset or a configuration change. dist is 255 whenever either component's error exceeds 90
+(16QAM) or 45 (64QAM), so an implementation may clamp the errors before squaring.
+
+The equalizer delivers 16QAM points at odd multiples of 64 and 64QAM points at odd multiples of 32 in each
+component, and QPSK points (anchors and pilots) at (+-192, +-192), the corners of the 16QAM grid. The largest
+point radius is then 317 (64QAM) and 272 (QPSK and 16QAM), which leaves headroom for noise within the 10-bit range
+at any carrier phase.
 
 The window of symbol n spans the 2K+1 symbols from n-K to n+K, across lanes and rows, with K configured from 0 to
 31:
@@ -193,7 +202,7 @@ Each row waits in the slip line for D_p rows. When it leaves, it is rotated by j
 j^1 takes (I, Q) to (-Q, I), j^2 to (-I, -Q) and j^3 to (Q, -I), and a negation of -512 gives 511. s_row is chosen
 as follows:
 
-- The decisions wait in order in a queue, each with the segment parity of its pilot row. The decision of pilot row
+- The decisions wait in order in a queue, each with the segment of its pilot row. The decision of pilot row
   c' is visible to row c when c' <= c + D_p - 4.
 - If the oldest waiting decision is visible and belongs to the same segment as row c, s_row is its s. This is the
   first pilot at or after the row.
@@ -201,6 +210,11 @@ as follows:
   configuration change. A word after the last pilot of its segment therefore keeps the s of its own segment, never
   a later segment's.
 - When a pilot row leaves, its own decision is taken out of the queue and becomes s_last.
+
+A segment parity bit alone cannot tell a segment from the one two segments later, so both sides of the slip line
+count segment starts (a valid row whose parity differs from the previous valid row's) since reset or restart, in 6
+bits. A queue entry holds the count of its pilot row, and a row belongs to the entry's segment when the counts are
+equal. At most 61 segments can start between a row and a visible decision, so the count never aliases.
 
 The configuration check guarantees that the decision of the first pilot at or after a row is visible when the row
 leaves, whenever that pilot is in the row's segment (see Configuration). A pattern without pilots is legal. s and F
@@ -225,10 +239,11 @@ for. D_p trims the latency in steps of one cycle.
 
 The fixed part of 41 cycles is made of:
 
+The sampling edge itself loads the input register and adds no cycle.
+
 ==========================================  ======
 segment                                     cycles
 ==========================================  ======
-input register                              1
 slot tags                                   1
 anchor line (beyond M)                      16
 interpolator and coarse rotation            6
@@ -250,7 +265,8 @@ eq_sync that is sampled after the apply has been taken loads the active set from
 pipeline at that row. A configuration is legal when:
 
 - 1 <= L <= 32
-- the class of every slot below L is 0, 1 or 2, and a pilot slot is of class 0
+- the class of every slot below L is 0, 1 or 2, and a pilot slot below L is of class 0 (slots at or above L are
+  not checked)
 - M <= 63, K <= 31 and 8 <= D_p <= 64
 
 A pattern of L slots has a pilot within any L consecutive symbols if it has one at all, so the first pilot at or
@@ -259,22 +275,27 @@ its row leaves the slip line, so D_p >= 8 covers that distance. An eq_sync resta
 segment, so it cannot stretch the distance.
 
 A restart makes the block behave as if it had just left reset with the new active set, and every row before the
-restart row had been a bubble. The restart row is the first row with the new configuration. dm_valid stays low
-until that row leaves, L cycles later, and no row sampled before it ever leaves. U, F, s_last and the decision
+restart row had been a bubble. The restart row is the first row with the new configuration. If it is sampled at
+edge t0, the outputs after edges up to t0 + 1 still belong to the old stream, and from edge t0 + 2 dm_valid stays
+low until the restart row leaves after edge t0 + L. No other row sampled before it leaves after edge t0 + 1. U, F, s_last and the decision
 queue return to their reset values, and the anchor and search windows count the earlier rows as bubbles.
 
 Reset
 -----
 
-rst_n is asynchronous at the pin. It passes a two-flop synchronizer and resets every control register
-synchronously. The clock must run during reset. The minimum reset pulse is 8 rising edges of clk_core with rst_n
-low, which covers the synchronizer, the registered clock-gate enables with the reset ORed in, the gates' latches and
-one edge for the registers themselves. After reset the active, pending and shadow sets hold the default
+rst_n is asynchronous at the pin. It passes a two-flop synchronizer, whose output clears the cfg_in_ready flop, and
+one more register stage, whose output resets every other control register synchronously. The clock must run during
+reset. The minimum reset pulse is 8 rising edges of clk_core with rst_n low, which covers the synchronizer and the
+extra stage, the registered clock-gate enables with the reset ORed in, the gates' latches and one edge for the
+registers themselves. After reset the active, pending and shadow sets hold the default
 configuration (see the interface notes), the lines are empty, both handshakes are idle and the outputs are low.
 
-Let t_r be the first rising edge at which rst_n is sampled high. Rows sampled on eq_* at edges up to t_r + 1 are
-ignored, and the row sampled at t_r + 2 is the first one taken. cfg_in_ready is low until edge t_r + 2 and may rise
-after it. dm_valid and cfg_out_valid are low from the fourth rising edge after rst_n falls (two for the synchronizer, one for the gate enables and one for the registers) until valid data reaches them.
+Let t_r be the first rising edge at which rst_n is sampled high. Rows sampled on eq_* at edges up to t_r + 2 are
+ignored, and the row sampled at t_r + 3 is the first one taken. cfg_in_ready is low until edge t_r + 3 and may rise
+after it. When rst_n falls, cfg_in_ready is low from the third rising edge after the fall, so no word transfers
+into logic that is in reset, and dm_valid and cfg_out_valid are low from the fifth (two for the synchronizer, one
+for the extra stage, one for the gate enables and one for the registers) until valid data reaches them. A word or
+row taken in the edges between the fall and those points may be lost.
 
 Clock gating and idle
 ---------------------

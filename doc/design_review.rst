@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the
+plan. Each finding below was shown with a failing case. The fixes are in the specification, and the last column
+names the test or run that shows the fix works. A row whose test does not exist yet says so.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At zero carrier phase the fourth power of a QPSK point at 45 degrees is real and negative, so the CORDIC
+       reads half a turn and the anchor lands 45 degrees off, beyond the search range.
+     - high
+     - The window sum is negated before the CORDIC, bit for bit in the specification (Anchor estimator).
+     - model unit test at 0, 30 and 80 degrees; every bench run at a fixed carrier phase
+   * - R2
+     - When F changes between rows c and c+1, lanes 4 to 7 of row c would take F(c+1) while the row carries one
+       tag, so four lanes are corrected a quarter turn wrong.
+     - high
+     - The offset is interpolated without F, and the row's own F(c) is added to all eight lanes.
+     - model unit test; bench run ``slip`` with pilots in lanes 4 to 7
+   * - R3
+     - A real one-quadrant slip with the signs of the first plan left held words 180 degrees off.
+     - high
+     - Phase used is U + 1024 F, e maps the rotated pilot onto its symbol, s = e - F, the unwrap takes F = -s, and a
+       held word turns by s + F(word).
+     - model unit tests of slips of 1, 2 and 3 quadrants; bench run ``slip``
+   * - R4
+     - With a free search line depth, K = 4 and D_s = 64 applied the choices of row c+55 to row c.
+     - medium
+     - D_a and D_s are derived from M and K. Only D_p is set.
+     - bench run ``windows`` (smallest and largest windows)
+   * - R5
+     - At the deepest setting the read address equalled the write address on every edge.
+     - high
+     - Each line reads D - 2 rows behind its write, with a flop on the read data, so an access never meets a write
+       for any legal D. The project's macro models return X on a collision.
+     - bench run ``workload`` at the deepest setting with those models
+   * - R6
+     - After scan shift a closed unit gate kept dm_valid high through reset, and at power-up the gate enables were
+       unknown.
+     - high
+     - The synchronized reset is ORed into every gate enable. The minimum reset length counts the gate's latch.
+     - bench run ``gated_reset``; four-state reset simulation (not written yet)
+   * - R7
+     - After a gap longer than a line's depth, rows written before the gap left again with dm_valid high.
+     - high
+     - A line's fill count restarts when its gate closes, as after reset and a restart.
+     - bench run ``gaps``
+   * - R8
+     - With pilots every 4 rows and D_p = 8, a word before a long gap had no confirming pilot at the read side.
+     - high
+     - Such a word takes the newest decision of its own segment. Gaps and eq_sync end segments. The configuration
+       check covers the decision latency.
+     - bench run ``gaps``
+   * - R9
+     - A root gate enabled by eq_valid opens too late for the first row after idle.
+     - high
+     - Input registers have only a local gate at the pins. Unit gates take a registered enable from one stage
+       upstream.
+     - bench run ``gaps`` (first row after every gap); gate enable paths in the placed timing reports
+   * - R10
+     - Paths between gated subtrees lose about 24 ps to derate on the unshared clock path.
+     - medium
+     - Every stage is planned to 630 ps.
+     - post-tree timing at SS (no clock tree run yet)
+   * - R11
+     - A macro's 3.57 mA fed over one M5 strap drops about ten times the limit.
+     - medium
+     - A grid of M5 and M6 straps over each macro, joined to M8 and M9.
+     - sign-off ir check (not run yet)
+   * - R12
+     - A first synthesis of 120,000 cells passes the locked size but cannot be signed off as one level here.
+     - medium
+     - 110,000 synthesized cells is the working ceiling, and TEST_PHASES is set from the trial count.
+     - trial synthesis record in runs/
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - Words after the last pilot before a gap took the first decision of the next segment, made after a slip
+       across the gap, and left a quarter turn off.
+     - high
+     - Queue entries carry the segment parity. A row takes the oldest waiting decision only if it belongs to its own
+       segment, and otherwise the last decision taken out of the queue.
+     - model unit test; bench run ``gaps`` with a slip across the gap
+   * - N2
+     - A cfg_out_ready that reaches only a flop cannot follow valid and ready, so words are lost or repeated.
+     - high
+     - cfg_out_ready drives the load enables of the output flip-flops directly (about 298 ps before derate). A skid
+       buffer keeps cfg_in_ready on a flop.
+     - bench run ``backpressure``; cfg_out_ready paths in the timing reports
+   * - N3
+     - A broadcast packet was applied and not forwarded, so only the first slice took it.
+     - high
+     - A broadcast write or apply is applied and forwarded unchanged.
+     - model unit test of the forwarding table; bench run ``config``
+   * - N4
+     - A slice reset inside a packet took the next payload word as a header and misframed the chain.
+     - high
+     - Bit 31 marks a header. Payload words with no open packet are discarded, and a header ends an open packet.
+     - model unit test; bench runs ``config`` and ``reset``
+   * - N5
+     - A write after an apply and before eq_sync entered the configuration that eq_sync activated.
+     - medium
+     - An apply copies the shadow set into a pending set, and eq_sync loads the active set from it.
+     - model unit test; bench run ``config``
