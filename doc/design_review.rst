@@ -125,3 +125,64 @@ Second review of the plan
      - medium
      - An apply copies the shadow set into a pending set, and eq_sync loads the active set from it.
      - model unit test; bench run ``config``
+
+Review of the specification
+---------------------------
+
+The specification refines the plan in several places (the anchor window limit, fixed pipeline constants, the
+constellation levels, the distance scaling, the coarse phase resolution, the pilot lane used for a decision). It was
+reviewed in the same way before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With 64QAM at odd multiples of 64, the corner (448, 448) at 45 degrees arrives as (0, 634) and clips to 511,
+       so after derotation it is decided as (320, 320) with no noise.
+     - high
+     - 16QAM at odd multiples of 64, 64QAM at odd multiples of 32, QPSK at (+-192, +-192). The largest radius is 317.
+     - every bench run uses these levels at carrier phases across the circle
+   * - S2
+     - A one-bit segment parity matched a segment two starts later, so rows before a pilotless segment took a later
+       segment's decision.
+     - medium
+     - Both sides of the slip line count segment starts in 6 bits, and queue entries carry the count.
+     - bench run ``gaps`` (three short segments, the middle one without a pilot)
+   * - S3
+     - With small QPSK amplitudes the truncation of the fourth power left up to 31 units of anchor error.
+     - medium
+     - Two more bits in p and r, and the QPSK level is stated.
+     - model unit test of the anchor error over all phases
+   * - S4
+     - The fixed-latency table added up to 42 against the formula's 41.
+     - low
+     - The sampling edge is stated to add no cycle.
+     - bench run ``workload`` measures the latency
+   * - S5
+     - Killing the rows that would leave in the cycle after the restart row was sampled needs a one-cycle path from
+       the west inputs to every output flop.
+     - low
+     - Outputs after edges up to t0 + 1 still belong to the old stream. The restart is registered first.
+     - bench run ``config``
+   * - S6
+     - Several packet cases had no stated outcome (broadcast reserved opcodes, a status request that cuts a packet
+       short, status bit 5 near an apply, the forwarding delay of a broadcast apply).
+     - low
+     - Each outcome is stated in the interface notes, with a bound of 4 edges for forwarding.
+     - bench run ``config``
+   * - S7
+     - cfg_in_ready could still be high in the cycle in which the synchronized reset was already asserted.
+     - low
+     - The synchronizer's output clears cfg_in_ready one stage before the reset reaches the other registers.
+     - bench run ``reset``
+   * - S8
+     - With M = 0 the first row after a restart was interpolated from the reset value of U, 224 units off.
+     - low
+     - The unwrap flags when it has seen a valid window, and the interpolator takes D- = 0 before that.
+     - bench run ``windows`` (M = 0)
