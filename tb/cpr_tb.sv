@@ -378,7 +378,7 @@ module cpr_tb;
       if (reset_seen)
         quiet_cycles++;
     end
-    if (fall_edge >= 0 && cycle >= fall_edge + 3)
+    if (fall_edge >= 0 && cycle >= fall_edge + 4)
       armed = 1'b1;
   endtask
 
@@ -387,15 +387,15 @@ module cpr_tb;
     if (expected[cycle].check)
       compare_row(cycle, expected[cycle]);
 
-    // Reset holds the configuration channel quiet from the fourth edge after rst_n falls until the edge after
-    // t_r + 1. A word on cfg_out may be withdrawn before that.
-    if ((fall_edge >= 0 && cycle >= fall_edge + 3) || (release_edge >= 0 && cycle <= release_edge + 1)) begin
+    // After rst_n falls, cfg_in_ready is low from the third edge and cfg_out_valid from the fifth, and both stay low
+    // through edge t_r + 2.
+    if ((fall_edge >= 0 && cycle >= fall_edge + 2) || (release_edge >= 0 && cycle <= release_edge + 2))
       if (cfg_in_ready !== 1'b0)
         report($sformatf("cycle %0d cfg_in_ready %b in reset", cycle, cfg_in_ready));
+    if ((fall_edge >= 0 && cycle >= fall_edge + 4) || (release_edge >= 0 && cycle <= release_edge + 2))
       if (cfg_out_valid !== 1'b0)
         report($sformatf("cycle %0d cfg_out_valid %b in reset", cycle, cfg_out_valid));
-    end
-    else if (armed && fall_edge < 0) begin
+    if (armed && fall_edge < 0 && !(release_edge >= 0 && cycle <= release_edge + 2)) begin
       if ($isunknown(cfg_in_ready) || $isunknown(cfg_out_valid))
         report($sformatf("cycle %0d cfg_in_ready %b cfg_out_valid %b", cycle, cfg_in_ready, cfg_out_valid));
       if (last_out_held && (cfg_out_valid !== 1'b1 || cfg_out_data !== last_out_data))
