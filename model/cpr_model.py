@@ -522,6 +522,7 @@ def _signed_array(x, bits):
 
 
 def _raw_anchor_array(sum_re, sum_im):
+    assert np.all(np.abs(sum_re) < 1 << 21) and np.all(np.abs(sum_im) < 1 << 21)
     u = -sum_re
     v = -sum_im
     negative = u < 0
@@ -532,6 +533,7 @@ def _raw_anchor_array(sum_re, sum_im):
         upper = y >= 0
         x, y = np.where(upper, x + (y >> step), x - (y >> step)), np.where(upper, y - (x >> step), y + (x >> step))
         theta = np.where(upper, theta + alpha, theta - alpha)
+        assert np.all(np.abs(x) < 1 << 25) and np.all(np.abs(y) < 1 << 25)
     return ((theta % 65536 + 32) >> 6) % 1024
 
 
@@ -572,7 +574,6 @@ class Epoch:
         self.valid = []
         self.sync = []
         self.data = []
-        self.end = None
         self.last_output_edge = None
 
     def add(self, valid, sync, data):
@@ -580,8 +581,7 @@ class Epoch:
         self.sync.append(bool(sync) and bool(valid))
         self.data.append(data if valid else 0)
 
-    def close(self, end, last_output_edge):
-        self.end = end
+    def close(self, last_output_edge):
         self.last_output_edge = last_output_edge
 
     def local(self, row):
@@ -858,7 +858,7 @@ class CprModel:
                     low_edges = 0
                     resets.append(edge)
                     if epoch is not None:
-                        epoch.close(edge, edge - 1)
+                        epoch.close(edge - 1)
                         epoch = None
                     if outgoing:
                         warnings.append(f"edge {edge}: reset withdraws {len(outgoing)} forwarded words")
@@ -888,7 +888,7 @@ class CprModel:
                     epochs.append(epoch)
                 elif cycle.eq_valid and cycle.eq_sync and decoder.pending is not None:
                     if edge >= decoder.pending_edge + APPLY_EDGES:
-                        epoch.close(edge, edge + 1)
+                        epoch.close(edge + 1)
                         epoch = Epoch(edge, decoder.pending, restart=True)
                         epochs.append(epoch)
                         decoder.pending = None
@@ -905,9 +905,11 @@ class CprModel:
                     for forwarded in decoder.take(word, edge):
                         ready = max(edge + 2, outgoing[-1][0] + 1) if outgoing else edge + 2
                         outgoing.append((ready, forwarded))
+                    if len(outgoing) > 4:
+                        warnings.append(f"edge {edge}: cfg_out holds {len(outgoing)} words, so cfg_in may stall")
 
         if epoch is not None:
-            epoch.close(total, total - 1)
+            epoch.close(total - 1)
         if outgoing:
             warnings.append(f"{len(outgoing)} forwarded words still wait at the end of the stimulus")
         if cfg_index < len(cfg_in):
