@@ -1,0 +1,192 @@
+// Interpolator and coarse rotator: lane phases from neighbouring anchors, sine table and rotation of every lane.
+module cpr_interp (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         restart,
+  input  logic         activate,        // opens the gate for the restart edge
+  input  logic         scan_en,
+  input  logic         upstream_busy,   // a valid row is inside the anchor line
+  input  logic [191:0] held_row,        // anchor line output, row c
+  input  logic [11:0]  next_phase,      // U(c+1)
+  input  logic [11:0]  phase,           // U(c)
+  input  logic [1:0]   quadrant_tag,    // F(c)
+  input  logic [11:0]  previous_phase,  // U(c-1)
+  input  logic         previous_seen,   // A(c-1)
+  output logic [191:0] coarse_row
+);
+
+  localparam int LANES = 8;
+  localparam int VALID = 186;
+
+  // rot() of one component: rhaz(x, 9), then sat10.
+  function automatic logic [9:0] round_saturate(input logic signed [20:0] x);
+    logic signed [21:0] biased;
+    logic signed [12:0] rounded;
+    biased  = 22'(x) + (x[20] ? 22'sd255 : 22'sd256);
+    rounded = 13'(biased >>> 9);
+    if (rounded > 13'sd511)
+      round_saturate = 10'h1FF;
+    else if (rounded < -13'sd512)
+      round_saturate = 10'h200;
+    else
+      round_saturate = rounded[9:0];
+  endfunction
+
+  logic       interp_clk;
+  logic       gate_enable;
+  logic [5:0] valids;
+
+  // CLOCK GATE
+  always_ff @(posedge clk) begin
+    gate_enable <= rst | activate | upstream_busy | (|valids);
+  end
+
+  cpr_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (gate_enable),
+    .scan_en   (scan_en),
+    .gated_clk (interp_clk)
+  );
+
+  // VALID PIPE
+  always_ff @(posedge interp_clk) begin
+    if (rst | restart)
+      valids <= '0;
+    else
+      valids <= {valids[4:0], held_row[VALID]};
+  end
+
+  // STAGE 1: ANCHOR DIFFERENCES
+  // The first anchor after reset or a restart is not interpolated from the reset value of U.
+  logic [191:0]       row_1;
+  logic signed [11:0] minus_1;
+  logic signed [11:0] plus_1;
+  logic [11:0]        phase_1;
+  logic [1:0]         tag_1;
+
+  always_ff @(posedge interp_clk) begin
+    row_1   <= held_row;
+    minus_1 <= previous_seen ? phase - previous_phase : 12'd0;
+    plus_1  <= next_phase - phase;
+    phase_1 <= phase;
+    tag_1   <= quadrant_tag;
+  end
+
+  // STAGE 2: WEIGHTED OFFSETS
+  // Weights 2l - 7 are formed by shifts and adds: 3D = 2D + D, 5D = 4D + D, 7D = 8D - D.
+  logic [191:0]       row_2;
+  logic [11:0]        phase_2;
+  logic [1:0]         tag_2;
+  logic signed [11:0] offset_2 [LANES];
+
+  always_ff @(posedge interp_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic signed [15:0] step;
+      logic signed [15:0] weighted;
+      step = (lane < 4) ? 16'(minus_1) : 16'(plus_1);
+      case (lane)
+        0:       weighted = -((step <<< 3) - step);
+        1:       weighted = -((step <<< 2) + step);
+        2:       weighted = -((step <<< 1) + step);
+        3:       weighted = -step;
+        4:       weighted = step;
+        5:       weighted = (step <<< 1) + step;
+        6:       weighted = (step <<< 2) + step;
+        default: weighted = (step <<< 3) - step;
+      endcase
+      offset_2[lane] <= 12'((weighted + 16'sd8) >>> 4);
+    end
+    row_2   <= row_1;
+    phase_2 <= phase_1;
+    tag_2   <= tag_1;
+  end
+
+  // STAGE 3: LANE PHASE
+  logic [191:0] row_3;
+  logic [9:0]   coarse_3 [LANES];
+
+  always_ff @(posedge interp_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [11:0] lane_phase;
+      logic [11:0] rounded;
+      lane_phase      = phase_2 + offset_2[lane] + {tag_2, 10'd0};
+      rounded         = lane_phase + 12'd2;
+      coarse_3[lane] <= rounded[11:2];
+    end
+    row_3 <= {row_2[191:186], tag_2, row_2[183:0]};
+  end
+
+  // STAGE 4: COEFFICIENTS
+  // Quadrant q takes (cos, sin) as (A, B), (-B, A), (-A, -B), (B, -A) with A = S[256 - i] and B = S[i].
+  logic [191:0]       row_4;
+  logic signed [10:0] cosine_4 [LANES];
+  logic signed [10:0] sine_4   [LANES];
+  logic [9:0]         table_a  [LANES];
+  logic [9:0]         table_b  [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_table
+    cpr_sine_table u_table_a (
+      .index (9'd256 - 9'(coarse_3[lane][7:0])),
+      .value (table_a[lane])
+    );
+
+    cpr_sine_table u_table_b (
+      .index ({1'b0, coarse_3[lane][7:0]}),
+      .value (table_b[lane])
+    );
+  end
+
+  always_ff @(posedge interp_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [9:0] cos_size;
+      logic [9:0] sin_size;
+      logic [1:0] quadrant;
+      quadrant = coarse_3[lane][9:8];
+      cos_size = quadrant[0] ? table_b[lane] : table_a[lane];
+      sin_size = quadrant[0] ? table_a[lane] : table_b[lane];
+      cosine_4[lane] <= (quadrant[1] ^ quadrant[0]) ? -11'(cos_size) : 11'(cos_size);
+      sine_4[lane]   <= quadrant[1] ? -11'(sin_size) : 11'(sin_size);
+    end
+    row_4 <= row_3;
+  end
+
+  // STAGE 5: PRODUCTS
+  logic [191:0]       row_5;
+  logic signed [20:0] i_cos_5 [LANES];
+  logic signed [20:0] q_sin_5 [LANES];
+  logic signed [20:0] q_cos_5 [LANES];
+  logic signed [20:0] i_sin_5 [LANES];
+
+  always_ff @(posedge interp_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic signed [9:0] i_in;
+      logic signed [9:0] q_in;
+      i_in = row_4[23*lane +: 10];
+      q_in = row_4[23*lane+10 +: 10];
+      i_cos_5[lane] <= 21'(i_in) * 21'(cosine_4[lane]);
+      q_sin_5[lane] <= 21'(q_in) * 21'(sine_4[lane]);
+      q_cos_5[lane] <= 21'(q_in) * 21'(cosine_4[lane]);
+      i_sin_5[lane] <= 21'(i_in) * 21'(sine_4[lane]);
+    end
+    row_5 <= row_4;
+  end
+
+  // STAGE 6: COARSE REGISTER
+  always_ff @(posedge interp_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      coarse_row[23*lane +: 10]    <= round_saturate(i_cos_5[lane] + q_sin_5[lane]);
+      coarse_row[23*lane+10 +: 10] <= round_saturate(q_cos_5[lane] - i_sin_5[lane]);
+      coarse_row[23*lane+20 +: 3]  <= row_5[23*lane+20 +: 3];
+    end
+    coarse_row[191:187] <= row_5[191:187];
+    coarse_row[185:184] <= row_5[185:184];
+  end
+
+  always_ff @(posedge interp_clk) begin
+    if (rst | restart)
+      coarse_row[VALID] <= 1'b0;
+    else
+      coarse_row[VALID] <= valids[4];
+  end
+
+endmodule
