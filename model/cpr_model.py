@@ -40,11 +40,15 @@ FIXED_LATENCY = 41
 FEEDBACK_ROWS = 16          # rows c >= c' + D_s + 16 carry the new F
 DECISION_MARGIN = 4         # visible when c' <= c + D_p - 4
 APPLY_EDGES = 8
+SEGMENT_COUNT = 64          # segment starts counted in 6 bits
 MIN_RESET_EDGES = 8
+FIRST_ROW_AFTER_RESET = 3   # edges after t_r
+FIRST_WORD_AFTER_RESET = 4
+RESET_UNCHECKED_EDGES = 4   # dm_valid is low from the fifth edge after rst_n falls
 
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
 LANE_WEIGHTS = tuple(2 * lane - 7 for lane in range(LANES))
-DISTANCE_SHIFT = {QAM16: 7, QAM64: 5}
+DISTANCE_SHIFT = {QAM16: 5, QAM64: 3}
 
 
 # COMMON ARITHMETIC
@@ -78,7 +82,7 @@ def signed(x, bits):
 def fourth_power(i, q):
     a = (i * i - q * q) >> 8
     b = (i * q) >> 7
-    return (a * a - b * b) >> 11, (a * b) >> 10
+    return (a * a - b * b) >> 9, (a * b) >> 8
 
 
 def cordic_angle(u, v):
@@ -108,9 +112,9 @@ def unwrap(unwrapped, raw):
 SINE_TABLE = tuple(round_constant(512 * math.sin(2 * math.pi * k / 1024)) for k in range(257))
 
 
-def lane_phase(previous, current, following, quadrant_tag, lane):
+def lane_phase(previous, current, following, quadrant_tag, lane, previous_anchored=True):
     if lane <= 3:
-        delta = signed(current - previous, 12)
+        delta = signed(current - previous, 12) if previous_anchored else 0
     else:
         delta = signed(following - current, 12)
     offset = (LANE_WEIGHTS[lane] * delta + 8) >> 4
@@ -141,10 +145,10 @@ def test_coefficients(test_phases=8):
 
 def nearest_error(x, slot_class):
     if slot_class == QAM16:
-        n = min(1, max(-2, x >> 8))
-        return x - (2 * n + 1) * 128
-    n = min(3, max(-4, x >> 7))
-    return x - (2 * n + 1) * 64
+        n = min(1, max(-2, x >> 7))
+        return x - (2 * n + 1) * 64
+    n = min(3, max(-4, x >> 6))
+    return x - (2 * n + 1) * 32
 
 
 def distance(i, q, slot_class):
@@ -217,7 +221,7 @@ class Decision(NamedTuple):
     slip: int
 
 
-def slips_on_leaving(leaving, decisions, slip_depth, parity_only=False):
+def slips_on_leaving(leaving, decisions, slip_depth):
     """s_row for each valid row as it leaves the slip line.
 
     leaving holds (row, segment, is_pilot) in row order, decisions the Decision of every pilot row in row order.
@@ -233,11 +237,7 @@ def slips_on_leaving(leaving, decisions, slip_depth, parity_only=False):
         slip = last
         if waiting:
             oldest = waiting[0]
-            if parity_only:
-                same = (oldest.segment - segment) % 2 == 0
-            else:
-                same = oldest.segment == segment
-            if same:
+            if (oldest.segment - segment) % SEGMENT_COUNT == 0:
                 slip = oldest.slip
         if is_pilot:
             taken = waiting.popleft()
@@ -398,6 +398,7 @@ class ConfigDecoder:
         self.shadow = default_registers()
         self.pending = None
         self.pending_edge = None
+        self.apply_edge = None
         self.status = 0
         self.packet = None
 
@@ -442,8 +443,6 @@ class ConfigDecoder:
                 write = True
             elif fields.opcode == OP_APPLY:
                 self._apply(edge)
-            elif fields.opcode != OP_STATUS_REQUEST:
-                self.status |= STATUS_RESERVED_OPCODE
         elif fields.hop > 0:
             forward = True
             out.append(word & ~(0x1F << 25) | ((fields.hop - 1) << 25))
@@ -462,6 +461,7 @@ class ConfigDecoder:
         return out
 
     def _apply(self, edge):
+        self.apply_edge = edge
         config = Config.from_registers(self.shadow)
         if config.is_legal():
             self.pending = config
@@ -522,7 +522,7 @@ def _signed_array(x, bits):
 
 
 def _raw_anchor_array(sum_re, sum_im):
-    assert np.all(np.abs(sum_re) < 1 << 21) and np.all(np.abs(sum_im) < 1 << 21)
+    assert np.all(np.abs(sum_re) < 1 << 23) and np.all(np.abs(sum_im) < 1 << 23)
     u = -sum_re
     v = -sum_im
     negative = u < 0
@@ -542,12 +542,12 @@ def _distance_array(i, q, classes):
         n = np.clip(x >> shift, low, high)
         return x - (2 * n + 1) * unit
 
-    error_i = error(i, 8, -2, 1, 128)
-    error_q = error(q, 8, -2, 1, 128)
-    near16 = np.minimum(255, (error_i * error_i + error_q * error_q) >> 7)
-    error_i = error(i, 7, -4, 3, 64)
-    error_q = error(q, 7, -4, 3, 64)
-    near64 = np.minimum(255, (error_i * error_i + error_q * error_q) >> 5)
+    error_i = error(i, 7, -2, 1, 64)
+    error_q = error(q, 7, -2, 1, 64)
+    near16 = np.minimum(255, (error_i * error_i + error_q * error_q) >> 5)
+    error_i = error(i, 6, -4, 3, 32)
+    error_q = error(q, 6, -4, 3, 32)
+    near64 = np.minimum(255, (error_i * error_i + error_q * error_q) >> 3)
     return np.where(classes == QAM16, near16, np.where(classes == QAM64, near64, 0))
 
 
@@ -590,7 +590,7 @@ class Epoch:
     def rows(self):
         return range(self.start, self.start + len(self.valid))
 
-    def compute(self, test_phases, parity_only=False):
+    def compute(self, test_phases):
         config = self.config
         half_width = config.anchor_half_width
         search = config.search_half_width
@@ -648,8 +648,9 @@ class Epoch:
         qpsk = valid[:, None] & (classes == QPSK)
         a = (lane_i * lane_i - lane_q * lane_q) >> 8
         b = (lane_i * lane_q) >> 7
-        row_re = np.where(qpsk, (a * a - b * b) >> 11, 0).sum(axis=1)
-        row_im = np.where(qpsk, (a * b) >> 10, 0).sum(axis=1)
+        row_re = np.where(qpsk, (a * a - b * b) >> 9, 0).sum(axis=1)
+        row_im = np.where(qpsk, (a * b) >> 8, 0).sum(axis=1)
+        assert np.all(np.abs(row_re) < 1 << 17) and np.all(np.abs(row_im) < 1 << 17)
         row_flag = qpsk.any(axis=1).astype(np.int64)
         index = np.arange(total)
         low = np.clip(index - half_width, 0, total)
@@ -669,9 +670,11 @@ class Epoch:
         anchor = np.where(taken >= 0, unwrapped[np.maximum(taken, 0)] if len(unwrapped) else 0, 0)
 
         # INTERPOLATOR
+        anchored = taken >= 0
+        previous_anchored = np.concatenate([[False], anchored[:-1]])
         previous_anchor = np.concatenate([[0], anchor[:-1]])
         following_anchor = np.concatenate([anchor[1:], anchor[-1:]])
-        minus = _signed_array(anchor - previous_anchor, 12)
+        minus = np.where(previous_anchored, _signed_array(anchor - previous_anchor, 12), 0)
         plus = _signed_array(following_anchor - anchor, 12)
         lanes = np.arange(LANES)
         delta = np.where(lanes <= 3, minus[:, None], plus[:, None])
@@ -752,7 +755,7 @@ class Epoch:
 
         # SLIP LINE READ SIDE
         leaving = [(j, int(segments[j]), bool(pilots[j].any())) for j in range(first, last) if valid[j]]
-        row_slips = slips_on_leaving(leaving, decisions, config.slip_depth, parity_only)
+        row_slips = slips_on_leaving(leaving, decisions, config.slip_depth)
         slip = np.zeros(total, np.int64)
         slip[[j for j, _, _ in leaving]] = row_slips
         turns = np.repeat(((slip + tag) % 4)[:, None], LANES, axis=1)
@@ -760,6 +763,7 @@ class Epoch:
 
         # TRACE
         self.anchor = anchor
+        self.anchored = anchored
         self.tag = tag
         self.phase = phase
         self.phase_base = phase_base
@@ -790,6 +794,7 @@ class Epoch:
         return {
             "anchor": int(self.anchor[j]),
             "previous_anchor": int(self.anchor[j - 1]),
+            "previous_anchored": bool(self.anchored[j - 1]),
             "following_anchor": int(self.anchor[j + 1]),
             "tag": int(self.tag[j]),
             "phase": self.phase[j].tolist(),
@@ -825,11 +830,10 @@ class ModelResult:
 
 
 class CprModel:
-    def __init__(self, test_phases=8, parity_only=False):
+    def __init__(self, test_phases=8):
         if not 1 <= test_phases <= 16:
             raise ValueError("test_phases out of range")
         self.test_phases = test_phases
-        self.parity_only = parity_only
 
     def run(self, cycles, cfg_in=()):
         cycles = [CycleIn(*cycle) for cycle in cycles]
@@ -848,6 +852,7 @@ class CprModel:
         outgoing = deque()
         cfg_out = []
         last_cfg_edge = None
+        activation_edge = None
 
         for edge, cycle in enumerate(cycles):
 
@@ -864,6 +869,8 @@ class CprModel:
                         warnings.append(f"edge {edge}: reset withdraws {len(outgoing)} forwarded words")
                     if last_cfg_edge is not None and edge - last_cfg_edge < 8:
                         warnings.append(f"edge {edge}: reset within 8 edges of a configuration word")
+                    if cfg_from is not None and cfg_index < len(cfg_in) and cfg_in[cfg_index][0] <= edge + 2:
+                        warnings.append(f"edge {edge}: a configuration word is offered as reset falls and may be lost")
                     outgoing.clear()
                     decoder.reset()
                     take_from = None
@@ -874,8 +881,8 @@ class CprModel:
                 if low_edges < MIN_RESET_EDGES:
                     raise ValueError(f"edge {edge}: reset pulse of {low_edges} edges, minimum {MIN_RESET_EDGES}")
                 in_reset = False
-                take_from = edge + 2
-                cfg_from = edge + 3
+                take_from = edge + FIRST_ROW_AFTER_RESET
+                cfg_from = edge + FIRST_WORD_AFTER_RESET
 
             # forwarded words
             if outgoing and outgoing[0][0] <= edge and cycle.cfg_out_ready:
@@ -892,6 +899,7 @@ class CprModel:
                         epoch = Epoch(edge, decoder.pending, restart=True)
                         epochs.append(epoch)
                         decoder.pending = None
+                        activation_edge = edge
                     else:
                         warnings.append(f"edge {edge}: eq_sync {edge - decoder.pending_edge} edges after an apply")
                 epoch.add(cycle.eq_valid, cycle.eq_sync, cycle.eq_data)
@@ -902,6 +910,12 @@ class CprModel:
                 if edge >= earliest:
                     cfg_index += 1
                     last_cfg_edge = edge
+                    fields = decode_header(word)
+                    if is_header(word) and fields.opcode == OP_STATUS_REQUEST and not fields.broadcast \
+                            and fields.hop == 0:
+                        near_apply = decoder.apply_edge is not None and edge - decoder.apply_edge < APPLY_EDGES
+                        if near_apply or edge == activation_edge:
+                            warnings.append(f"edge {edge}: bit 5 of this status reply is left open")
                     for forwarded in decoder.take(word, edge):
                         ready = max(edge + 2, outgoing[-1][0] + 1) if outgoing else edge + 2
                         outgoing.append((ready, forwarded))
@@ -921,15 +935,15 @@ class CprModel:
         outputs = [IDLE_OUTPUT] * total
         for epoch in epochs:
             latency = epoch.config.latency
-            rows = epoch.compute(self.test_phases, self.parity_only)
+            rows = epoch.compute(self.test_phases)
             for offset, row_output in enumerate(rows):
                 edge = epoch.start + offset + latency
                 if row_output is not None and edge <= min(epoch.last_output_edge, total - 1):
                     outputs[edge] = row_output
         unchecked = CycleOut(0, 0, 0, 0, 0, 0)
-        for edge in range(min(total, resets[0] + 3)):
+        for edge in range(min(total, resets[0] + RESET_UNCHECKED_EDGES)):
             outputs[edge] = unchecked
         for fall in resets:
-            for edge in range(fall, min(total, fall + 3)):
+            for edge in range(fall, min(total, fall + RESET_UNCHECKED_EDGES)):
                 outputs[edge] = unchecked
         return ModelResult(outputs, cfg_out, epochs, warnings, resets)

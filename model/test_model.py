@@ -17,8 +17,8 @@ import run_model  # noqa: E402
 
 RESET_EDGES = 10
 START = 80
-LEVELS = {QPSK: (-300, 300), QAM16: (-384, -128, 128, 384), QAM64: tuple(range(-448, 449, 128))}
-PILOT_POINTS = ((300, 300), (-300, 300), (-300, -300), (300, -300))
+LEVELS = {QPSK: (-192, 192), QAM16: (-192, -64, 64, 192), QAM64: tuple(range(-224, 225, 64))}
+PILOT_POINTS = ((192, 192), (-192, 192), (-192, -192), (192, -192))
 IDLE = CycleIn(1, 0, 0, 1, 0)
 
 MIXED = [Slot(QPSK, True, 2), Slot(QAM16), Slot(QAM64), Slot(QPSK), Slot(QAM16), Slot(QAM64), Slot(QPSK),
@@ -66,7 +66,7 @@ def make_case(config, row_count, angle, noise=0.0, seed=1, gaps=(), syncs=(), cf
     return cycles, cfg_in, sent
 
 
-def wrong_lanes(result, sent, latency, tolerance=48):
+def wrong_lanes(result, sent, latency, tolerance=24):
     wrong = []
     for row, points in sent.items():
         out = result.outputs[row + latency]
@@ -93,7 +93,7 @@ def test_anchor_at_fixed_phase(carrier, noise):
     assert epoch.restart and epoch.config.anchor_half_width == 8
 
     expected = round(carrier * 4096 / 360) % 1024
-    tolerance = 1 if noise == 0 else 10
+    tolerance = 2 if noise == 0 else 16
     for row in range(START + 20, START + 280):
         anchor = epoch.trace(row)["anchor"]
         assert circular(anchor % 1024, expected, 1024) <= tolerance, (row, anchor, expected)
@@ -147,11 +147,23 @@ def test_tag_added_to_every_lane():
         trace = epoch.trace(row)
         for lane in range(cm.LANES):
             phase = cm.lane_phase(trace["previous_anchor"], trace["anchor"], trace["following_anchor"], trace["tag"],
-                                  lane)
+                                  lane, trace["previous_anchored"])
             assert trace["phase"][lane] == phase
         j = epoch.local(row)
         offsets = (epoch.phase[j] - epoch.phase_base[j]) % 4096
         assert offsets.tolist() == [1024 * trace["tag"]] * cm.LANES
+
+
+def test_first_anchor_not_interpolated_from_reset():
+    config = Config(pattern_length=1, anchor_half_width=0, search_half_width=0, slip_depth=8)
+    cycles, cfg_in, sent = make_case(config, 50, lambda row: degrees(30))
+    result = cm.CprModel().run(cycles, cfg_in)
+    epoch = result.epoch_at(START)
+    first = epoch.trace(START)
+    assert not first["previous_anchored"] and first["previous_anchor"] == 0
+    assert first["anchor"] == 341
+    assert first["phase"][:4] == [341] * 4
+    assert wrong_lanes(result, sent, config.latency) == []
 
 
 # DECISION QUEUE
@@ -171,11 +183,10 @@ def test_no_decision_from_a_later_segment():
     leaving = [(row, 0, row == 2) for row in range(0, 6)] + [(row, 1, row == 8) for row in range(7, 12)]
     assert cm.slips_on_leaving(leaving, decisions, slip_depth=16) == [1, 1, 1, 1, 1, 1, 3, 3, 3, 3, 3]
 
-    # two segment starts between a row and the next pilot give the same parity
+    # two segment starts between a row and the next pilot, where a parity bit would alias
     decisions = [Decision(0, 0, 1), Decision(5, 2, 2)]
     leaving = [(0, 0, True), (1, 0, False), (3, 1, False), (5, 2, True)]
     assert cm.slips_on_leaving(leaving, decisions, slip_depth=16) == [1, 1, 1, 2]
-    assert cm.slips_on_leaving(leaving, decisions, slip_depth=16, parity_only=True) == [1, 2, 1, 2]
 
 
 def test_segment_end_keeps_own_slip():
@@ -206,22 +217,22 @@ def test_latency_and_reset_timing():
     latency = Config().latency
     assert latency == 62
 
-    result = cm.CprModel().run(single_row_case(RESET_EDGES + 2))
+    result = cm.CprModel().run(single_row_case(RESET_EDGES + 3))
     valid = [edge for edge, out in enumerate(result.outputs) if out.dm_valid]
-    assert valid == [RESET_EDGES + 2 + latency]
-    assert [out.check for out in result.outputs[:4]] == [0, 0, 0, 1]
+    assert valid == [RESET_EDGES + 3 + latency]
+    assert [out.check for out in result.outputs[:5]] == [0, 0, 0, 0, 1]
 
-    # the row sampled one edge after the first high edge is ignored
-    result = cm.CprModel().run(single_row_case(RESET_EDGES + 1))
+    # the row sampled two edges after the first high edge is ignored
+    result = cm.CprModel().run(single_row_case(RESET_EDGES + 2))
     assert not any(out.dm_valid for out in result.outputs)
 
-    # a reset in mid-traffic blanks three edges, then holds the outputs low
-    cycles = single_row_case(RESET_EDGES + 2, extra=range(RESET_EDGES + 3, RESET_EDGES + 100))
+    # a reset in mid-traffic blanks four edges, then holds the outputs low
+    cycles = single_row_case(RESET_EDGES + 3, extra=range(RESET_EDGES + 4, RESET_EDGES + 100))
     cycles[120:130] = [CycleIn(0, 1, 0, 1, cycles[100].eq_data)] * 10
     result = cm.CprModel().run(cycles)
     checks = [out.check for out in result.outputs[118:126]]
-    assert checks == [1, 1, 0, 0, 0, 1, 1, 1]
-    assert result.outputs[119].dm_valid and not result.outputs[123].dm_valid
+    assert checks == [1, 1, 0, 0, 0, 0, 1, 1]
+    assert result.outputs[119].dm_valid and not result.outputs[124].dm_valid
 
     with pytest.raises(ValueError):
         cm.CprModel().run([CycleIn(0, 0, 0, 1, 0)] * 7 + [IDLE] * 20)
@@ -234,7 +245,7 @@ def test_restart_drops_older_rows():
     cycles[200] = CycleIn(1, 1, 1, 1, data)
     cfg_in = [(20, word) for word in cm.config_packets(new)]
     result = cm.CprModel().run(cycles, cfg_in)
-    assert [epoch.start for epoch in result.epochs] == [RESET_EDGES + 2, 200]
+    assert [epoch.start for epoch in result.epochs] == [RESET_EDGES + 3, 200]
 
     valid = [bool(out.dm_valid) for out in result.outputs]
     assert valid[200 + 1] and not valid[200 + 2]
@@ -280,6 +291,9 @@ def test_forwarding_table():
     assert feed(decoder, cm.status_request(broadcast=True, tag=1)) == cm.status_request(broadcast=True, tag=1)
     assert feed(decoder, cm.status_request(hop=1, tag=1)) == cm.status_request(hop=0, tag=1)
 
+    reserved = [cm.header(7, broadcast=True, length=1), cm.payload(9)]
+    assert feed(decoder, reserved) == reserved
+    assert feed(decoder, cm.status_request())[1] == 0
     reserved = [cm.header(5, hop=0, length=1), cm.payload(9)]
     assert feed(decoder, reserved) == []
     forwarded = [cm.header(6, hop=4, length=1), cm.payload(9)]
@@ -315,7 +329,7 @@ def test_apply_and_pending_sets():
     words += [(150, w) for w in cm.apply_packet()]
     words += [(160, w) for w in cm.write_packet(cm.ADDRESS_WINDOWS, [30 | 3 << 8]) + cm.apply_packet()]
     result = cm.CprModel().run(cycles, words)
-    assert [epoch.start for epoch in result.epochs] == [RESET_EDGES + 2, 100, 200]
+    assert [epoch.start for epoch in result.epochs] == [RESET_EDGES + 3, 100, 200]
     assert [epoch.config.anchor_half_width for epoch in result.epochs] == [4, 10, 30]
     assert result.warnings == []
 
@@ -384,13 +398,15 @@ def scalar_epoch(config, valid, sync, lanes, test_phases):
                 flag = 1
         return total_re, total_im, flag
 
-    anchors = {}
-    unwrapped = 0
+    anchors, anchored = {}, {}
+    unwrapped, seen = 0, False
     for row in range(-half_width - 2, count + 2):
         sums = [row_sum(k) for k in range(row - half_width, row + half_width + 1)]
         if sum(s[2] for s in sums):
             unwrapped = cm.unwrap(unwrapped, cm.raw_anchor(sum(s[0] for s in sums), sum(s[1] for s in sums)))
+            seen = True
         anchors[row] = unwrapped
+        anchored[row] = seen
 
     tags, coarse, distances, derotated, decisions = {}, {}, {}, {}, []
     feedback = config.search_depth + cm.FEEDBACK_ROWS
@@ -400,7 +416,8 @@ def scalar_epoch(config, valid, sync, lanes, test_phases):
             tags[row] = (-earlier[-1].slip) % 4 if earlier else 0
             coarse[row] = []
             for lane in range(cm.LANES):
-                phase = cm.lane_phase(anchors[row - 1], anchors[row], anchors[row + 1], tags[row], lane)
+                phase = cm.lane_phase(anchors[row - 1], anchors[row], anchors[row + 1], tags[row], lane,
+                                      anchored[row - 1])
                 coarse[row].append(cm.coarse_rotate(*lanes[row][lane], phase))
                 kind = classes[row][lane] if valid[row] else QPSK
                 distances[cm.LANES * row + lane] = cm.test_distances(*coarse[row][-1], kind, test_phases)
@@ -481,8 +498,10 @@ def test_unit_constants():
     assert cm.rhaz(3, 1) == 2 and cm.rhaz(-3, 1) == -2 and cm.rhaz(-5, 2) == -1
     assert cm.quarter_turns(-512, 7, 2) == (511, -7)
     assert cm.quarter_turns(3, -512, 1) == (511, 3)
-    assert cm.distance(200, -60, QAM16) == (72 * 72 + 68 * 68) >> 7
-    assert cm.distance(-500, 511, QAM64) == min(255, (52 * 52 + 63 * 63) >> 5)
+    assert cm.distance(100, -60, QAM16) == (36 * 36 + 4 * 4) >> 5
+    assert cm.distance(-250, 255, QAM64) == (26 * 26 + 31 * 31) >> 3
+    assert cm.distance(192 + 91, 64, QAM16) == 255 and cm.distance(192 + 90, 64, QAM16) < 255
+    assert cm.distance(-224 - 46, 32, QAM64) == 255 and cm.distance(-224 - 45, 32, QAM64) < 255
     assert cm.pilot_slip(-100, 100, 0, 1) == (3, 2)
 
 
