@@ -103,7 +103,8 @@ hop = 0, reserved opcode          no, and status bit 4 is set         no
 The rows are taken in this order, so a status packet is forwarded unchanged whatever its other fields hold.
 
 A write puts payload word i into the shadow register at address + i (modulo 64). An apply and a status request
-ignore their payload words, which travel with the packet wherever it goes. The status reply is a header with
+ignore their payload words, which travel with the packet wherever it goes. A status request answered here
+is replaced by its reply alone, so its payload words are dropped. The status reply is a header with
 opcode 3, hop 0, broadcast 0, address 0, length 1 and the request's tag, followed by one payload word holding the
 status register.
 
