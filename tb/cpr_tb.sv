@@ -73,7 +73,7 @@ module cpr_tb;
   logic [31:0] cfg_in_word [$];
   logic [31:0] cfg_out_word [$];
   string       meta_key [$];
-  longint      meta_value [$];
+  int          meta_value [$];
 
   string test_name = "";
   string case_dir = "";
@@ -200,7 +200,7 @@ module cpr_tb;
     int fd;
     int fields;
     string key;
-    longint value;
+    int value;
     fd = open_case_file("meta.txt");
     while (!$feof(fd)) begin
       fields = $fscanf(fd, "%s %d\n", key, value);
@@ -214,14 +214,14 @@ module cpr_tb;
     $fclose(fd);
   endtask
 
-  function automatic longint meta(string key, longint fallback);
+  function automatic int meta(string key, int fallback);
     foreach (meta_key[i])
       if (meta_key[i] == key)
         return meta_value[i];
     return fallback;
   endfunction
 
-  function automatic real edge_ns(longint cycle);
+  function automatic real edge_ns(int cycle);
     return (low_ps + cycle * (high_ps + low_ps)) / 1000.0;
   endfunction
 
@@ -260,18 +260,18 @@ module cpr_tb;
   bit          armed = 1'b0;                    // the first reset has reached the outputs
   bit          reset_seen = 1'b0;
   int          quiet_cycles = 0;                // edges since rst_n was last sampled low
-  longint      fall_edge = -1;
-  longint      release_edge = -1;
+  int          fall_edge = -1;
+  int          release_edge = -1;
   bit          last_out_held = 1'b0;
   logic [31:0] last_out_data = '0;
   bit          stalled = 1'b0;
   int          stall_taken = 0;
   int          stall_taken_max = 0;
   int          ready_low_offers = 0;
-  longint      mark_edge = -1;
-  longint      latency = -1;
-  longint      load_start = -1;
-  longint      load_end = -1;
+  int          mark_edge = -1;
+  int          latency = -1;
+  int          load_start = -1;
+  int          load_end = -1;
   bit          valid_seen [$];
 
   task automatic load_case();
@@ -431,7 +431,7 @@ module cpr_tb;
     end
     if (load_start >= 0 && latency >= 0) begin
       load_rows = 0;
-      for (longint cycle = load_start + latency; cycle < load_end + latency && cycle < cycles; cycle++)
+      for (int cycle = load_start + latency; cycle < load_end + latency && cycle < cycles; cycle++)
         load_rows += valid_seen[cycle];
       $display("FIGURE symbols_per_cycle %.3f", 8.0 * load_rows / (load_end - load_start));
       $display("FIGURE load_start_ns %.3f", edge_ns(load_start + latency));

@@ -441,7 +441,7 @@ def config_run(case):
     case.send(write_packet(0x20, [slot_word("Q"), slot_word("1"), 2, 2])[:3])
     case.send([header(OP_STATUS_REQUEST, tag=0x12)])
     case.run(20)
-    case.send([header(OP_STATUS_REQUEST, tag=0x13)])
+    case.send([header(OP_STATUS_REQUEST, length=2, tag=0x13), payload(0x13), payload(0x14)])
     case.run(20)
 
     # forwarded packets
