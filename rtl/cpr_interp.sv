@@ -172,21 +172,28 @@ module cpr_interp (
   end
 
   // STAGE 6: COARSE REGISTER
+  logic         coarse_valid;
+  logic [183:0] coarse_lanes;
+  logic [1:0]   coarse_tag;
+  logic [4:0]   coarse_flags;
+
   always_ff @(posedge interp_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      coarse_row[23*lane +: 10]    <= round_saturate(i_cos_5[lane] + q_sin_5[lane]);
-      coarse_row[23*lane+10 +: 10] <= round_saturate(q_cos_5[lane] - i_sin_5[lane]);
-      coarse_row[23*lane+20 +: 3]  <= row_5[23*lane+20 +: 3];
+      coarse_lanes[23*lane +: 10]    <= round_saturate(i_cos_5[lane] + q_sin_5[lane]);
+      coarse_lanes[23*lane+10 +: 10] <= round_saturate(q_cos_5[lane] - i_sin_5[lane]);
+      coarse_lanes[23*lane+20 +: 3]  <= row_5[23*lane+20 +: 3];
     end
-    coarse_row[191:187] <= row_5[191:187];
-    coarse_row[185:184] <= row_5[185:184];
+    coarse_tag   <= row_5[185:184];
+    coarse_flags <= row_5[191:187];
   end
 
   always_ff @(posedge interp_clk) begin
     if (rst | restart)
-      coarse_row[VALID] <= 1'b0;
+      coarse_valid <= 1'b0;
     else
-      coarse_row[VALID] <= valids[4];
+      coarse_valid <= valids[4];
   end
+
+  assign coarse_row = {coarse_flags, coarse_valid, coarse_tag, coarse_lanes};
 
 endmodule

@@ -98,27 +98,33 @@ module cpr_slot_seq (
     end
   end
 
+  logic         tag_valid;
+  logic         tag_sync;
+  logic [183:0] tag_lanes;
+  logic         tag_parity;
+  logic [1:0]   tag_symbol;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      tag_row[186] <= 1'b0;
-      tag_row[187] <= 1'b0;
+      tag_valid <= 1'b0;
+      tag_sync  <= 1'b0;
     end else begin
-      tag_row[186] <= in_valid;
-      tag_row[187] <= in_valid & in_sync;
+      tag_valid <= in_valid;
+      tag_sync  <= in_valid & in_sync;
     end
   end
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        tag_row[23*lane +: 20]   <= in_data[20*lane +: 20];
-        tag_row[23*lane+20 +: 3] <= slot_entry[lane][2:0];
+        tag_lanes[23*lane +: 20]   <= in_data[20*lane +: 20];
+        tag_lanes[23*lane+20 +: 3] <= slot_entry[lane][2:0];
       end
-      tag_row[185:184] <= 2'd0;
-      tag_row[188]     <= activate ? 1'b0 : row_parity;
-      tag_row[190:189] <= pilot_symbol;
-      tag_row[191]     <= 1'b0;
+      tag_parity <= activate ? 1'b0 : row_parity;
+      tag_symbol <= pilot_symbol;
     end
   end
+
+  assign tag_row = {1'b0, tag_symbol, tag_parity, tag_sync, tag_valid, 2'd0, tag_lanes};
 
 endmodule
