@@ -1,0 +1,35 @@
+source $::env(FLOW_SETTINGS)
+set out_dir $::env(SYNTH_DIR)
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+foreach lib [corner_libs SS] {
+  read_liberty $lib
+}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+set_dont_use $dont_use_cells
+set_tie_cells -high $tie_high -low $tie_low -per_port
+
+# DESIGN
+read_rtl -top $design -parameter TEST_PHASES=$::env(TEST_PHASES) {*}$::env(RTL_FILES)
+
+# Keep every register of the RTL under its own name and polarity, so that the RTL check and the
+# equivalence check can pair them one to one.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+
+# SYNTHESIS
+# A higher price on leakage keeps SLVT under its cap of cells; the mix is counted after every run.
+set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+report_results > $out_dir/results.txt
+report_estimate -path_count 4 > $out_dir/estimate.txt
+report_cell_usage -flat > $out_dir/cells.txt
+report_checks -path_count 20 -format end > $out_dir/ends.txt
+write_netlist -flat $out_dir/$design.v

@@ -1,0 +1,12 @@
+# SYNTHESIS
+SYNTH_EFFORT ?= medium
+SYNTH_LEAK_PRICE ?= 0.4
+synthesize = FLOW_SETTINGS=flow/settings.tcl SYNTH_DIR=$(1) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
+	|| { tail -20 $(1)/synth.log; exit 1; }
+
+# PLACE AND ROUTE
+STAGE_HOOK ?= tools/hooks/stage.tcl
+export STAGE_HOOK
+run_stage = laypnr -threads $(THREADS) -no_splash -exit -log $(BUILD_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null \
+	|| { grep -E "^(\[ERROR|Error|ERROR)" $(BUILD_DIR)/logs/$(1).log | tail -5; tail -5 $(BUILD_DIR)/logs/$(1).log; exit 1; }
