@@ -1,0 +1,83 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+# DESIGN
+DESIGN := cpr
+TEST_PHASES ?= 8
+RTL_DIR ?= rtl
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+THREADS ?= 8
+PYTHON ?= python3
+
+include tools/tools.mk
+
+# IMPLEMENTATION
+BUILD_DIR ?= build/flow
+SDC_FILE := constraints/cpr_func.sdc
+STAMP := $(PYTHON) flow/stamp.py
+FLOW_COMMON := flow/common.tcl $(SDC_FILE) $(wildcard $(STAGE_HOOK))
+SETTINGS := flow/settings.tcl:PLATFORM+WIRES+CELL CHOICE
+export BUILD_DIR THREADS SDC_FILE
+
+.PHONY: synth floorplan place cts route finish flow early floorplan-check picture clean-flow FORCE
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/4_scan.odb
+place: $(BUILD_DIR)/5_place.odb
+cts: $(BUILD_DIR)/6_cts.odb
+route: $(BUILD_DIR)/8_droute.odb
+finish: $(BUILD_DIR)/$(DESIGN).gds
+flow: finish
+
+$(BUILD_DIR)/1_synth.sum: $(RTL_FILES) FORCE
+	@mkdir -p $(BUILD_DIR)/synth
+	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl tools/tools.mk "flow/settings.tcl:PLATFORM+CELL CHOICE" $(SDC_FILE) \
+	  TEST_PHASES=$(TEST_PHASES) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE)
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.sum
+	@test -n "$(RTL_FILES)" || { echo "no RTL in $(RTL_DIR)"; exit 1; }
+	TEST_PHASES=$(TEST_PHASES) RTL_FILES="$(RTL_FILES)" $(call synthesize,$(BUILD_DIR)/synth)
+	cp $(BUILD_DIR)/synth/$(DESIGN).v $@
+	$(PYTHON) scripts/cell_count.py $@ --json $(BUILD_DIR)/synth/cell_count.json | tee $(BUILD_DIR)/synth/cell_count.txt
+
+# One rule pair for each layout stage: its stamp holds the checksums of the inputs, the scripts and the
+# stage's sections of the settings, and the stage runs again only when that stamp changes.
+define layout_stage
+$(BUILD_DIR)/$(1).sum: $(2) FORCE
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@$(STAMP) $$@ $(2) flow/$(3).tcl $(FLOW_COMMON) "$(SETTINGS)+$(4)" $(5)
+
+$(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).sum
+	$(call run_stage,$(3))
+endef
+
+export NETLIST = $(BUILD_DIR)/1_synth.v
+$(eval $(call layout_stage,2_floorplan,$(BUILD_DIR)/1_synth.v,floorplan,FLOORPLAN))
+$(eval $(call layout_stage,3_pdn,$(BUILD_DIR)/2_floorplan.odb,pdn,POWER GRID))
+$(eval $(call layout_stage,4_scan,$(BUILD_DIR)/3_pdn.odb,scan_swap,SCAN))
+$(eval $(call layout_stage,5_place,$(BUILD_DIR)/4_scan.odb,place,SCAN+PLACEMENT,flow/scan_stitch.tcl))
+$(eval $(call layout_stage,6_cts,$(BUILD_DIR)/5_place.odb,cts,CLOCK TREE))
+$(eval $(call layout_stage,7_groute,$(BUILD_DIR)/6_cts.odb,global_route,ROUTING))
+$(eval $(call layout_stage,8_droute,$(BUILD_DIR)/7_groute.odb,detail_route,ROUTING))
+$(eval $(call layout_stage,9_final,$(BUILD_DIR)/8_droute.odb,finish,ROUTING))
+
+$(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/9_final.odb flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py --def $(BUILD_DIR)/9_final.def --out $@
+
+# CHECKS
+EARLY_DIR := build/signoff/$(DESIGN).early
+early: $(BUILD_DIR)/5_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/5_place.def --out $(EARLY_DIR)
+
+floorplan-check: $(BUILD_DIR)/5_place.odb
+	$(PYTHON) scripts/floorplan_check.py --def $(BUILD_DIR)/5_place.def --settings flow/settings.tcl \
+	  --chains $(BUILD_DIR)/reports/scan_chains.txt
+
+picture:
+	scripts/layout_picture.sh $(lastword $(wildcard $(BUILD_DIR)/5_place.def $(BUILD_DIR)/9_final.def)) \
+	  $(BUILD_DIR)/$(DESIGN).png
+
+clean-flow:
+	rm -rf $(BUILD_DIR)/*.sum $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+
+FORCE:

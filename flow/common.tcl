@@ -1,0 +1,95 @@
+source [file dirname [info script]]/settings.tcl
+
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+# Setup is judged at SS and hold at both SS and FF.
+proc read_libraries {} {
+  global tech_lef cell_lefs macro_lefs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  define_corners ss ff
+  foreach lib [corner_libs SS] {
+    read_liberty -corner ss $lib
+  }
+  foreach lib [corner_libs FF] {
+    read_liberty -corner ff $lib
+  }
+}
+
+proc set_wires {} {
+  global platform_dir m8_rc m9_rc clock_wire_layer
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance [dict get $m8_rc resistance] -capacitance [dict get $m8_rc capacitance]
+  set_layer_rc -layer M9 -resistance [dict get $m9_rc resistance] -capacitance [dict get $m9_rc capacitance]
+  set_wire_rc -clock -layer $clock_wire_layer
+}
+
+proc set_layers {} {
+  global signal_layers clock_layers layer_adjustment
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+}
+
+# The flow times with scan_en free, so that the shift paths get hold repair at the functional period.
+# The func and shift modes of sign-off hold it by case analysis.
+proc read_constraints {} {
+  global sdc_file
+  read_sdc $sdc_file
+  unset_case_analysis [get_ports scan_en]
+}
+set sdc_file $::env(SDC_FILE)
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+proc open_stage {previous} {
+  global build_dir
+  read_libraries
+  read_db $build_dir/$previous.odb
+  set_wires
+  set_layers
+  read_constraints
+  run_hook
+}
+
+proc save_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+  write_def $build_dir/$stage.def
+}
+
+# Tool-specific settings live outside the flow and are sourced when the make include names them.
+proc run_hook {} {
+  if {[info exists ::env(STAGE_HOOK)] && $::env(STAGE_HOOK) ne ""} {
+    uplevel #0 [list source $::env(STAGE_HOOK)]
+  }
+}
+
+proc report_stage {stage} {
+  global build_dir
+  set report $build_dir/reports/$stage
+  file mkdir $build_dir/reports
+  set summary [dict create \
+    setup_wns_ss [worst_slack -max -corner ss] \
+    setup_tns [total_negative_slack -max] \
+    hold_wns_ss [worst_slack -min -corner ss] \
+    hold_wns_ff [worst_slack -min -corner ff] \
+    cell_area [rsz::design_area]]
+  set lines [lmap {name value} $summary {
+    format "%s %.2f" $name [expr {$name eq "cell_area" ? $value * 1e12 : $value}]
+  }]
+  set out [open $report.summary.txt w]
+  puts $out [join $lines \n]
+  close $out
+  puts "STAGE $stage [join $lines {, }]"
+  report_checks -path_delay max -corner ss -group_path_count 30 -format end > $report.ends.txt
+  report_checks -path_delay max -corner ss -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $report.paths.txt
+  report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $report.hold_paths.txt
+}

@@ -1,0 +1,98 @@
+# PLATFORM
+set design cpr
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+set vt_flavours {L R SL}
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
+
+set cell_lefs {}
+foreach vt $vt_flavours {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
+set cell_gds [lmap vt $vt_flavours { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
+
+# Liberty of one corner (SS, TT or FF), standard cells first because the first file sets the time unit.
+# The register files have a typical view only, which every corner reuses.
+proc corner_libs {corner} {
+  global lib_dir vt_flavours macro_masters
+  set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+  set files {}
+  foreach vt $vt_flavours {
+    dict for {group release} $releases {
+      set suffix [expr {$group eq "SEQ" ? "lib" : "lib.gz"}]
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${release}.$suffix
+    }
+  }
+  foreach master $macro_masters { lappend files $lib_dir/$master.lib }
+  return $files
+}
+
+# WIRES
+# The platform leaves M8 and M9 without resistance, which stops the power grid analysis. Clock wires are
+# estimated on M5, where the tree is routed, in place of the platform's average.
+set m8_rc {resistance 8.4e-3 capacitance 0}
+set m9_rc {resistance 8.9e-3 capacitance 0}
+set clock_wire_layer M5
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustment 0.25
+
+# CELL CHOICE
+# DFFHQx4 has no scan twin, so every flop must map to DFFHQN, which the scan swap turns into SDFH.
+# The narrow xp cells stay out to ease pin access, as in the platform's own setup.
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *DC_ASAP7*
+}
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+
+# FLOORPLAN
+set core_utilization 0.62
+set aspect_ratio 0.5                 ;# height over width
+set core_margin 1.08                 ;# die edge to core, four rows of M2 pitch
+set row_height 0.27
+set macro_channel 6.0                ;# on the pin edge
+set macro_halo 2.0                   ;# on the other edges
+set macro_gap 4.0                    ;# between line groups, for scan, clock and reset pins
+set pin_layer_hor M4
+set pin_layer_ver M5
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.7}
+set strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
+set strap_m7 {width 0.544 spacing 0.096 pitch 21.6 offset 5.4}
+set strap_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 5.4}
+set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 5.4}
+set macro_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.6}
+set macro_strap_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 1.0}
+set macro_strap_m7 {width 0.544 spacing 0.096 pitch 4.0 offset 1.5}
+set cut_pitch_m6_m7 {0.34 0.08}
+set cut_pitch_m8_m9 0.114
+
+# SCAN
+set scan_chain_count 16
+set scan_cell_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set async_inputs {rst_n}
+
+# PLACEMENT
+set place_density 0.78
+set max_fanout 32
+set setup_margin 0
+set hold_margin 5
+
+# CLOCK TREE
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+
+# ROUTING
+set top_signal_layer M7
+set power_layers {M8 M9}
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
