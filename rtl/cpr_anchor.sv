@@ -88,11 +88,14 @@ module cpr_anchor (
     end
   end
 
-  // STAGE 2: FIRST PRODUCTS
-  // (I + Q)(I - Q) gives I I - Q Q with one multiplier.
+  // STAGE 2: FIRST PARTIAL PRODUCTS
+  // (I + Q)(I - Q) gives I I - Q Q with one multiplier. Each product is split at its second operand into an
+  // upper and a lower part, and the parts are added in the next stage, so no stage holds a whole multiplier.
   logic [LANES-1:0]   s2_qpsk;
-  logic signed [21:0] s2_square [LANES];
-  logic signed [19:0] s2_cross  [LANES];
+  logic signed [15:0] s2_square_high [LANES];
+  logic signed [17:0] s2_square_low  [LANES];
+  logic signed [14:0] s2_cross_high  [LANES];
+  logic signed [15:0] s2_cross_low   [LANES];
 
   always_ff @(posedge anchor_clk) begin
     if (rst | restart)
@@ -103,8 +106,10 @@ module cpr_anchor (
 
   always_ff @(posedge anchor_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      s2_square[lane] <= 22'(s1_sum[lane]) * 22'(s1_diff[lane]);
-      s2_cross[lane]  <= 20'(s1_i[lane]) * 20'(s1_q[lane]);
+      s2_square_high[lane] <= 16'(s1_sum[lane]) * 16'($signed(s1_diff[lane][10:6]));
+      s2_square_low[lane]  <= 18'(s1_sum[lane]) * 18'({1'b0, s1_diff[lane][5:0]});
+      s2_cross_high[lane]  <= 15'(s1_i[lane]) * 15'($signed(s1_q[lane][9:5]));
+      s2_cross_low[lane]   <= 16'(s1_i[lane]) * 16'({1'b0, s1_q[lane][4:0]});
     end
   end
 
@@ -124,10 +129,14 @@ module cpr_anchor (
 
   always_ff @(posedge anchor_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
+      logic signed [21:0] square;
+      logic signed [19:0] cross_term;
       logic signed [12:0] a;
       logic signed [12:0] b;
-      a = 13'(s2_square[lane] >>> 8);
-      b = 13'(s2_cross[lane] >>> 7);
+      square = (22'(s2_square_high[lane]) <<< 6) + 22'(s2_square_low[lane]);
+      cross_term  = (20'(s2_cross_high[lane]) <<< 5) + 20'(s2_cross_low[lane]);
+      a      = 13'(square >>> 8);
+      b      = 13'(cross_term >>> 7);
       s3_a[lane]    <= a;
       s3_b[lane]    <= b;
       s3_sum[lane]  <= 14'(a) + 14'(b);
@@ -135,10 +144,12 @@ module cpr_anchor (
     end
   end
 
-  // STAGE 4: SECOND PRODUCTS
+  // STAGE 4: SECOND PARTIAL PRODUCTS
   logic [LANES-1:0]   s4_qpsk;
-  logic signed [24:0] s4_square [LANES];
-  logic signed [23:0] s4_cross  [LANES];
+  logic signed [20:0] s4_square_high [LANES];
+  logic signed [21:0] s4_square_low  [LANES];
+  logic signed [19:0] s4_cross_high  [LANES];
+  logic signed [19:0] s4_cross_low   [LANES];
 
   always_ff @(posedge anchor_clk) begin
     if (rst | restart)
@@ -149,28 +160,55 @@ module cpr_anchor (
 
   always_ff @(posedge anchor_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      s4_square[lane] <= 25'(s3_sum[lane]) * 25'(s3_diff[lane]);
-      s4_cross[lane]  <= 24'(s3_a[lane]) * 24'(s3_b[lane]);
+      s4_square_high[lane] <= 21'(s3_sum[lane]) * 21'($signed(s3_diff[lane][13:7]));
+      s4_square_low[lane]  <= 22'(s3_sum[lane]) * 22'({1'b0, s3_diff[lane][6:0]});
+      s4_cross_high[lane]  <= 20'(s3_a[lane]) * 20'($signed(s3_b[lane][12:6]));
+      s4_cross_low[lane]   <= 20'(s3_a[lane]) * 20'({1'b0, s3_b[lane][5:0]});
     end
   end
 
-  // STAGE 5: ROW SUM
+  // STAGE 5: FOURTH POWER
+  logic [LANES-1:0]   s5_qpsk;
+  logic signed [14:0] s5_p [LANES];
+  logic signed [14:0] s5_r [LANES];
+
+  always_ff @(posedge anchor_clk) begin
+    if (rst | restart)
+      s5_qpsk <= '0;
+    else
+      s5_qpsk <= s4_qpsk;
+  end
+
+  always_ff @(posedge anchor_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic signed [24:0] square;
+      logic signed [23:0] cross_term;
+      square = (25'(s4_square_high[lane]) <<< 7) + 25'(s4_square_low[lane]);
+      cross_term  = (24'(s4_cross_high[lane]) <<< 6) + 24'(s4_cross_low[lane]);
+      s5_p[lane] <= 15'(square >>> 9);
+      s5_r[lane] <= 15'(cross_term >>> 8);
+    end
+  end
+
+  // STAGE 6: ROW SUM
   logic signed [17:0] row_re;
   logic signed [17:0] row_im;
   logic               row_flag;
   logic signed [17:0] sum_re;
   logic signed [17:0] sum_im;
 
+  logic signed [17:0] lane_re [LANES];
+  logic signed [17:0] lane_im [LANES];
+
   always_comb begin
-    sum_re = '0;
-    sum_im = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (s4_qpsk[lane]) begin
-        sum_re = sum_re + 18'(s4_square[lane] >>> 9);
-        sum_im = sum_im + 18'(s4_cross[lane] >>> 8);
-      end
+      lane_re[lane] = s5_qpsk[lane] ? 18'(s5_p[lane]) : 18'd0;
+      lane_im[lane] = s5_qpsk[lane] ? 18'(s5_r[lane]) : 18'd0;
     end
   end
+
+  assign sum_re = lane_re[0] + lane_re[1] + lane_re[2] + lane_re[3] + lane_re[4] + lane_re[5] + lane_re[6] + lane_re[7];
+  assign sum_im = lane_im[0] + lane_im[1] + lane_im[2] + lane_im[3] + lane_im[4] + lane_im[5] + lane_im[6] + lane_im[7];
 
   always_ff @(posedge anchor_clk) begin
     if (rst | restart) begin
@@ -180,44 +218,79 @@ module cpr_anchor (
     end else begin
       row_re   <= sum_re;
       row_im   <= sum_im;
-      row_flag <= |s4_qpsk;
+      row_flag <= |s5_qpsk;
     end
   end
 
   // ROW SUM BUFFER
   // The buffer is a ring of 2M + 1 entries. The entry that leaves the window is read one edge early into
-  // old_re, old_im and old_flag, so the select tree stays out of the window adder's path.
-  logic [36:0]        buffer [ENTRIES];
-  logic [6:0]         write_slot;
-  logic [6:0]         read_slot;
-  logic [6:0]         last_slot;
-  logic [7:0]         filled;
-  logic [7:0]         next_filled;
-  logic [7:0]         span_rows;
-  logic [36:0]        leaving;
-  logic signed [17:0] old_re;
-  logic signed [17:0] old_im;
-  logic               old_flag;
+  // old_re, old_im and old_flag, through a one-hot select that is itself registered, so neither a decoder
+  // nor the select tree lies in the window adder's path.
+  logic [17:0]         buffer_re [ENTRIES];
+  logic [17:0]         buffer_im [ENTRIES];
+  logic [ENTRIES-1:0]  buffer_flag;
+  logic [6:0]          write_slot;
+  logic [6:0]          read_slot;
+  logic [6:0]          next_read_slot;
+  logic [ENTRIES-1:0]  read_select;
+  logic [6:0]          last_slot;
+  logic [7:0]          filled;
+  logic [7:0]          next_filled;
+  logic [7:0]          span_rows;
+  logic signed [17:0]  leaving_re;
+  logic signed [17:0]  leaving_im;
+  logic                leaving_flag;
+  logic signed [17:0]  old_re;
+  logic signed [17:0]  old_im;
+  logic                old_flag;
 
   assign last_slot = {window_m, 1'b0};
   assign span_rows = {1'b0, window_m, 1'b0} + 8'd1;
 
-  always_ff @(posedge anchor_clk) begin
-    if (rst | restart) begin
-      write_slot <= '0;
-      read_slot  <= (last_slot == 7'd0) ? 7'd0 : 7'd1;
-    end else begin
-      write_slot <= read_slot;
-      read_slot  <= (read_slot == last_slot) ? 7'd0 : read_slot + 7'd1;
-    end
+  always_comb begin
+    if (rst | restart)
+      next_read_slot = (last_slot == 7'd0) ? 7'd0 : 7'd1;
+    else if (read_slot == last_slot)
+      next_read_slot = 7'd0;
+    else
+      next_read_slot = read_slot + 7'd1;
   end
 
   always_ff @(posedge anchor_clk) begin
-    buffer[write_slot] <= {row_flag, row_im, row_re};
+    if (rst | restart)
+      write_slot <= '0;
+    else
+      write_slot <= read_slot;
+    read_slot <= next_read_slot;
+    for (int entry = 0; entry < ENTRIES; entry++)
+      read_select[entry] <= (next_read_slot == 7'(entry));
+  end
+
+  always_ff @(posedge anchor_clk) begin
+    buffer_re[write_slot]   <= row_re;
+    buffer_im[write_slot]   <= row_im;
+    buffer_flag[write_slot] <= row_flag;
   end
 
   // With M = 0 the leaving entry is the one written at this same edge.
-  assign leaving = (last_slot == 7'd0) ? {row_flag, row_im, row_re} : buffer[read_slot];
+  always_comb begin
+    leaving_re   = '0;
+    leaving_im   = '0;
+    leaving_flag = 1'b0;
+    if (last_slot == 7'd0) begin
+      leaving_re   = row_re;
+      leaving_im   = row_im;
+      leaving_flag = row_flag;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (read_select[entry]) begin
+          leaving_re   = leaving_re | buffer_re[entry];
+          leaving_im   = leaving_im | buffer_im[entry];
+          leaving_flag = leaving_flag | buffer_flag[entry];
+        end
+      end
+    end
+  end
 
   always_comb begin
     next_filled = filled;
@@ -236,9 +309,9 @@ module cpr_anchor (
     end else begin
       filled <= next_filled;
       if (next_filled >= span_rows) begin
-        old_re   <= leaving[17:0];
-        old_im   <= leaving[35:18];
-        old_flag <= leaving[36];
+        old_re   <= leaving_re;
+        old_im   <= leaving_im;
+        old_flag <= leaving_flag;
       end else begin
         old_re   <= '0;
         old_im   <= '0;
@@ -247,7 +320,7 @@ module cpr_anchor (
     end
   end
 
-  // STAGE 6: WINDOW SUM
+  // STAGE 7: WINDOW SUM
   logic signed [23:0] window_re;
   logic signed [23:0] window_im;
   logic [6:0]         window_flags;
@@ -264,8 +337,9 @@ module cpr_anchor (
     end
   end
 
-  // STAGE 7: NEGATION AND HALF TURN
-  // (u, v) = -(Y_re, Y_im), and u < 0 turns the vector by half a turn, so x = |Y_re| in both cases.
+  // STAGE 8: NEGATION AND HALF TURN
+  // (u, v) = -(Y_re, Y_im), and u < 0 turns the vector by half a turn, so x = |Y_re| in both cases. The angle
+  // starts at 32 more, which is the rounding of the raw anchor.
   logic signed [25:0] cordic_x [7];
   logic signed [25:0] cordic_y [7];
   logic [15:0]        cordic_theta [7];
@@ -282,15 +356,15 @@ module cpr_anchor (
     if (window_re > 24'sd0) begin
       cordic_x[0]     <= 26'(window_re);
       cordic_y[0]     <= 26'(window_im);
-      cordic_theta[0] <= 16'd32768;
+      cordic_theta[0] <= 16'd32800;
     end else begin
       cordic_x[0]     <= -26'(window_re);
       cordic_y[0]     <= -26'(window_im);
-      cordic_theta[0] <= 16'd0;
+      cordic_theta[0] <= 16'd32;
     end
   end
 
-  // STAGES 8 TO 13: TWO ITERATIONS EACH
+  // STAGES 9 TO 14: TWO ITERATIONS EACH
   for (genvar stage = 1; stage <= 6; stage++) begin : g_cordic
     logic signed [25:0] x_mid;
     logic signed [25:0] y_mid;
@@ -336,23 +410,12 @@ module cpr_anchor (
     end
   end
 
-  // STAGE 14: RAW ANCHOR
-  logic [15:0] rounded_theta;
-  logic [9:0]  raw_phase;
-  logic        raw_update;
+  // RAW ANCHOR
+  logic [9:0] raw_phase;
+  logic       raw_update;
 
-  assign rounded_theta = cordic_theta[6] + 16'd32;
-
-  always_ff @(posedge anchor_clk) begin
-    if (rst | restart)
-      raw_update <= 1'b0;
-    else
-      raw_update <= cordic_update[6];
-  end
-
-  always_ff @(posedge anchor_clk) begin
-    raw_phase <= rounded_theta[15:6];
-  end
+  assign raw_phase  = cordic_theta[6][15:6];
+  assign raw_update = cordic_update[6];
 
   // STAGE 15: UNWRAP
   // The new low bits are the raw anchor itself, so only the quadrant bits need the carry or borrow of the
