@@ -3,79 +3,16 @@
 import argparse
 import collections
 import fnmatch
-import gzip
 import re
 import sys
 from pathlib import Path
+
+from netlist import NetlistError, parse, top_module
 
 FLAVOURS = ("RVT", "LVT", "SLVT", "SRAM")
 SUFFIX_FLAVOUR = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 KIT_CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL|SRAM)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-DECLARATION = {"input", "output", "inout", "wire", "tri", "reg", "supply0", "supply1", "assign", "parameter",
-               "localparam", "defparam", "wand", "wor", "specparam"}
-IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
-INSTANCE = re.compile(rf"^({IDENTIFIER})\s*(?:#\s*\(.*?\)\s*)?({IDENTIFIER})\s*(\[[^\]]*\]\s*)?\(", re.S)
-
-
-class NetlistError(Exception):
-    pass
-
-
-def read_text(path):
-    opener = gzip.open if path.suffix == ".gz" else open
-    with opener(path, "rt") as handle:
-        return handle.read()
-
-
-def statements(text):
-    # Escaped names may hold any character, so they are set aside before comments and semicolons are looked for.
-    escaped = []
-
-    def keep(match):
-        escaped.append(match.group(0))
-        return f"\\@{len(escaped) - 1} "
-
-    text = re.sub(r"\\\S+", keep, text)
-    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-    text = re.sub(r"//[^\n]*", " ", text)
-    text = re.sub(r"`\w+[^\n]*", " ", text)
-    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
-    text = re.sub(r"\bendmodule\b", "endmodule;", text)
-    line = 1
-    for raw in text.split(";"):
-        body = raw.strip()
-        start = line + raw[: len(raw) - len(raw.lstrip())].count("\n")
-        line += raw.count("\n")
-        if body:
-            yield start, re.sub(r"\\@(\d+) ", lambda m: escaped[int(m.group(1))], body)
-
-
-def parse(path):
-    modules = {}
-    current = None
-    for line, body in statements(read_text(path)):
-        first = body.split(None, 1)[0]
-        if first == "module":
-            name = re.match(rf"module\s+({IDENTIFIER})", body)
-            if not name:
-                raise NetlistError(f"{path}:{line}: unreadable module header")
-            current = modules.setdefault(name.group(1), collections.Counter())
-            continue
-        if first == "endmodule":
-            current = None
-            continue
-        if current is None:
-            raise NetlistError(f"{path}:{line}: statement outside a module: {body[:60]}")
-        if first in DECLARATION:
-            continue
-        match = INSTANCE.match(body)
-        if not match:
-            raise NetlistError(f"{path}:{line}: unparsed statement: {body[:80]}")
-        current[match.group(1)] += 1
-    if not modules:
-        raise NetlistError(f"{path}: no module found")
-    return modules
 
 
 def flatten(modules, top, macro_patterns):
@@ -86,7 +23,8 @@ def flatten(modules, top, macro_patterns):
     def walk(module, factor, trail):
         if module in trail:
             raise NetlistError(f"module {module} instantiates itself")
-        for master, count in modules[module].items():
+        masters = collections.Counter(instance.master for instance in modules[module].instances)
+        for master, count in masters.items():
             number = count * factor
             if PHYSICAL.match(master):
                 physical[master] += number
@@ -121,16 +59,7 @@ def main():
         if not args.netlist.is_file():
             raise NetlistError(f"{args.netlist}: no such file")
         modules = parse(args.netlist)
-        if args.top:
-            top = args.top
-            if top not in modules:
-                raise NetlistError(f"{args.netlist}: no module {top}")
-        else:
-            used = {master for counts in modules.values() for master in counts}
-            tops = [name for name in modules if name not in used]
-            if len(tops) != 1:
-                raise NetlistError(f"{args.netlist}: cannot tell the top among {', '.join(tops) or 'no module'}")
-            top = tops[0]
+        top = top_module(modules, args.top)
         cells, macros, physical = flatten(modules, top, macro_patterns)
         total = sum(cells.values())
         if total == 0:
