@@ -54,27 +54,37 @@ module cpr_search #(
     return (value < 0) ? -value : value;
   endfunction
 
-  // Rounds and saturates a rotated component and returns its error to the nearest level. The 64QAM error
-  // is doubled, so that both classes share one distance shift.
+  // Rounds a rotated component and returns its error to the nearest level, with the 64QAM error doubled so
+  // that both classes share one distance shift. Within 90 of a level the error keeps the low bits of the
+  // component under a new top, and further out it becomes -128, whose square saturates the distance as the
+  // clamped error would.
   function automatic logic signed [7:0] point_error(input logic signed [19:0] product, input logic wide);
     logic signed [10:0] whole;
     logic               half_up;
     logic signed [10:0] rounded;
-    logic        [7:0]  low;
+    logic               inner;
+    logic               outer_high;
+    logic               outer_low;
+    logic               top;
+    logic        [5:0]  low;
     whole = product[19:9];
     half_up = product[8] & ((|product[7:0]) | ~product[19]);
     rounded = whole + 11'(half_up);
-    if (rounded > 11'sd511) begin
-      low = 8'hFF;
-    end else if (rounded < -11'sd512) begin
-      low = 8'h00;
-    end else begin
-      low = rounded[7:0];
+    inner = (rounded[10:8] == 3'b000) || (rounded[10:8] == 3'b111);
+    outer_high = (rounded[10:8] == 3'b001) && (rounded[7:0] <= (wide ? 8'd13 : 8'd26));
+    outer_low = (rounded[10:8] == 3'b110) && (rounded[7:0] >= (wide ? 8'd243 : 8'd230));
+    top = wide ? ~rounded[5] : ~rounded[6];
+    low = wide ? {rounded[4:0], 1'b0} : rounded[5:0];
+    if (inner) begin
+      return {top, top, low};
     end
-    if (wide) begin
-      return {~low[6], low[5:0], 1'b0};
+    if (outer_high) begin
+      return {2'b01, low};
     end
-    return {~low[7], low[6:0]};
+    if (outer_low) begin
+      return {2'b10, low};
+    end
+    return -8'sd128;
   endfunction
 
   // UNIT CLOCK GATE
@@ -235,10 +245,10 @@ module cpr_search #(
       always_ff @(posedge gated_clk) begin
         if (!error_active[lane]) begin
           distance[lane][phase] <= 8'd0;
-        end else if (square_sum[15]) begin
+        end else if (square_sum[15:13] != 3'd0) begin
           distance[lane][phase] <= 8'hFF;
         end else begin
-          distance[lane][phase] <= square_sum[14:7];
+          distance[lane][phase] <= square_sum[12:5];
         end
       end
     end
