@@ -262,8 +262,8 @@ module cpr_tb;
   int          quiet_cycles = 0;                // edges since rst_n was last sampled low
   int          fall_edge = -1;
   int          release_edge = -1;
-  bit          last_out_held = 1'b0;
-  logic [31:0] last_out_data = '0;
+  bit          out_held = 1'b0;                 // a word on cfg_out that this edge leaves in place
+  logic [31:0] out_held_data = '0;
   bit          stalled = 1'b0;
   int          stall_taken = 0;
   int          stall_taken_max = 0;
@@ -331,6 +331,8 @@ module cpr_tb;
   task automatic handshake(int cycle);
     in_transfer = offering && cfg_in_ready === 1'b1;
     out_transfer = armed && cfg_out_valid === 1'b1 && stim[cycle].ready;
+    out_held = armed && cfg_out_valid === 1'b1 && !stim[cycle].ready;
+    out_held_data = cfg_out_data;
     if (offering) begin
       offer_wait++;
       if (offer_wait > CFG_WAIT_LIMIT)
@@ -398,12 +400,10 @@ module cpr_tb;
     if (armed && fall_edge < 0 && !(release_edge >= 0 && cycle <= release_edge + 2)) begin
       if ($isunknown(cfg_in_ready) || $isunknown(cfg_out_valid))
         report($sformatf("cycle %0d cfg_in_ready %b cfg_out_valid %b", cycle, cfg_in_ready, cfg_out_valid));
-      if (last_out_held && (cfg_out_valid !== 1'b1 || cfg_out_data !== last_out_data))
+      if (out_held && (cfg_out_valid !== 1'b1 || cfg_out_data !== out_held_data))
         report($sformatf("cycle %0d cfg_out word %h withdrawn or changed to %b %h before it was taken", cycle,
-                         last_out_data, cfg_out_valid, cfg_out_data));
+                         out_held_data, cfg_out_valid, cfg_out_data));
     end
-    last_out_held = cfg_out_valid === 1'b1 && !stim[cycle].ready && stim[cycle].rst_n;
-    last_out_data = cfg_out_data;
 
     // latency and throughput
     if (mark_edge >= 0 && latency < 0 && cycle > mark_edge && dm_valid === 1'b1 && dm_sync === 1'b1)
