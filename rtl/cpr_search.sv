@@ -151,6 +151,7 @@ module cpr_search #(
   end
 
   // INPUT REGISTER
+  // This stage runs on the ungated clock, because the unit gate opens one edge after a valid row arrives.
   logic signed [9:0] in_i      [8];
   logic signed [9:0] in_q      [8];
   logic        [7:0] in_wide;
@@ -169,11 +170,9 @@ module cpr_search #(
     end
 
     always_ff @(posedge clk) begin
-      if (row_valid) begin
-        in_i[lane] <= coarse_row[23*lane +: 10];
-        in_q[lane] <= coarse_row[23*lane+10 +: 10];
-        in_wide[lane] <= (lane_class == 2'd2);
-      end
+      in_i[lane] <= coarse_row[23*lane +: 10];
+      in_q[lane] <= coarse_row[23*lane+10 +: 10];
+      in_wide[lane] <= (lane_class == 2'd2);
     end
   end
 
