@@ -32,8 +32,9 @@ module cpr_line #(
   logic [191:0]         held_row;
 
   // CLOCK GATE
-  // The enable is a few flops ORed, not one flop, because the first valid row must be written at the
-  // edge after it reaches in_row. The gate stands beside the macros, so its clock is not early.
+  // The enable is not a single flop, because the first valid row must be written at the edge after it
+  // reaches in_row, so its valid flag goes straight into the OR. The gate stands beside the macros, so its
+  // clock is not early.
   assign gate_enable = in_row[VALID] | busy | rst | restart;
 
   cpr_clock_gate u_gate (
