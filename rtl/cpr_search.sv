@@ -152,8 +152,11 @@ module cpr_search #(
 
   // INPUT REGISTER
   // This stage runs on the ungated clock, because the unit gate opens one edge after a valid row arrives.
+  // The symbol is held twice, once for the products and once for the sums, to halve the fan-out of each flop.
   logic signed [9:0] in_i      [8];
   logic signed [9:0] in_q      [8];
+  logic signed [9:0] in_i_copy [8];
+  logic signed [9:0] in_q_copy [8];
   logic        [7:0] in_wide;
   logic        [7:0] in_active;
 
@@ -172,6 +175,8 @@ module cpr_search #(
     always_ff @(posedge clk) begin
       in_i[lane] <= coarse_row[23*lane +: 10];
       in_q[lane] <= coarse_row[23*lane+10 +: 10];
+      in_i_copy[lane] <= coarse_row[23*lane +: 10];
+      in_q_copy[lane] <= coarse_row[23*lane+10 +: 10];
       in_wide[lane] <= (lane_class == 2'd2);
     end
   end
@@ -205,10 +210,10 @@ module cpr_search #(
       localparam int STEP = TEST_PHASES - 1 - 2 * group;
       localparam logic signed [19:0] SINE = 20'(sine_of_step(STEP));
       localparam logic signed [19:0] DEFICIT = 20'(cosine_deficit_of_step(STEP));
-      assign i_sine[group] = in_i[lane] * SINE;
-      assign q_sine[group] = in_q[lane] * SINE;
-      assign i_deficit[group] = in_i[lane] * DEFICIT;
-      assign q_deficit[group] = in_q[lane] * DEFICIT;
+      assign i_sine[group] = in_i_copy[lane] * SINE;
+      assign q_sine[group] = in_q_copy[lane] * SINE;
+      assign i_deficit[group] = in_i_copy[lane] * DEFICIT;
+      assign q_deficit[group] = in_q_copy[lane] * DEFICIT;
     end
 
     for (genvar phase = 0; phase < TEST_PHASES; phase++) begin : g_phase
