@@ -14,7 +14,12 @@ set_dont_use $dont_use_cells
 set_tie_cells -high $tie_high -low $tie_low -per_port
 
 # DESIGN
-read_rtl -top $design -parameter TEST_PHASES=$::env(TEST_PHASES) {*}$::env(RTL_FILES)
+# The RTL's own TEST_PHASES holds unless the make call names another, for trial syntheses.
+if {$::env(TEST_PHASES) ne ""} {
+  read_rtl -top $design -parameter TEST_PHASES=$::env(TEST_PHASES) {*}$::env(RTL_FILES)
+} else {
+  read_rtl -top $design {*}$::env(RTL_FILES)
+}
 
 # Keep every register of the RTL under its own name and polarity, so that the RTL check and the
 # equivalence check can pair them one to one.
