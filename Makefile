@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 # DESIGN
 DESIGN := cpr
-TEST_PHASES ?= 8
+TEST_PHASES ?=
 RTL_DIR ?= rtl
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 THREADS ?= 8
@@ -59,7 +59,7 @@ $(eval $(call layout_stage,5_place,$(BUILD_DIR)/4_scan.odb,place,SCAN+PLACEMENT,
 $(eval $(call layout_stage,6_cts,$(BUILD_DIR)/5_place.odb,cts,CLOCK TREE))
 $(eval $(call layout_stage,7_groute,$(BUILD_DIR)/6_cts.odb,global_route,ROUTING))
 $(eval $(call layout_stage,8_droute,$(BUILD_DIR)/7_groute.odb,detail_route,ROUTING))
-$(eval $(call layout_stage,9_final,$(BUILD_DIR)/8_droute.odb,finish,ROUTING))
+$(eval $(call layout_stage,9_final,$(BUILD_DIR)/8_droute.odb,finish,ROUTING+FINISHING))
 
 $(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/9_final.odb flow/gds_merge.py
 	$(PYTHON_EXE) flow/gds_merge.py --def $(BUILD_DIR)/9_final.def --out $@

@@ -36,12 +36,18 @@ proc set_layers {} {
 
 # The flow times with scan_en free, so that the shift paths get hold repair at the functional period.
 # The func and shift modes of sign-off hold it by case analysis.
+# After the tree the port budgets count from the mean arrival at the registers, so the constraints are read
+# again with the clocks propagated.
 proc read_constraints {} {
-  global sdc_file
+  global sdc_file clock_tree_built
   read_sdc $sdc_file
   unset_case_analysis [get_ports scan_en]
+  if {$clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 set sdc_file $::env(SDC_FILE)
+set clock_tree_built 0
 
 proc connect_supplies {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -45,13 +45,7 @@ set_layers
 
 # MACROS
 # Each line is three register files side by side on the south edge, flush with the core so that no short
-# row is left under them. The pin edge (west in the LEF) faces the logic that reads the line, and carries
-# a routing channel; the other edges keep a halo.
-set macro_lines {
-  u_anchor_line {centre 0.17 orient MY}
-  u_search_line {centre 0.50 orient R0}
-  u_slip_line   {centre 0.83 orient R0}
-}
+# row is left under them. The pin edge carries a routing channel, the other edges a halo.
 set core_left $core_margin
 set core_right [expr {$core_margin + $core_width}]
 foreach {line plan} $macro_lines {

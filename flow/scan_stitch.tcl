@@ -100,6 +100,9 @@ foreach unit $units {
 lappend chains $chain
 
 set report [open $build_dir/reports/scan_chains.txt w]
+dict for {first second} $second_of {
+  puts $report "synchronizer [$first getName] [$second getName]"
+}
 set index 0
 foreach chain $chains {
   set middle [lindex [lsort -integer [lmap unit $chain { lindex $unit 0 }]] [expr {[llength $chain] / 2}]]

@@ -52,11 +52,18 @@ set tie_low {TIELOx1_ASAP7_75t_R L}
 # FLOORPLAN
 set core_utilization 0.62
 set aspect_ratio 0.5                 ;# height over width
-set core_margin 1.08                 ;# die edge to core, four rows of M2 pitch
+set core_margin 2.16                 ;# row height and M4 pitch both divide it
 set row_height 0.27
+# Each line's centre as a share of the core width, and its orientation. The pins lie on the west edge in
+# the LEF, so the anchor line is mirrored (FN) to face the interpolator east of it, and the search and slip
+# lines (N) face the coarse rotator and the derotator west of them.
+set macro_lines {
+  u_anchor_line {centre 0.17 orient MY}
+  u_search_line {centre 0.50 orient R0}
+  u_slip_line   {centre 0.83 orient R0}
+}
 set macro_channel 6.0                ;# on the pin edge
 set macro_halo 2.0                   ;# on the other edges
-set macro_gap 4.0                    ;# between line groups, for scan, clock and reset pins
 set pin_layer_hor M4
 set pin_layer_ver M5
 set tap_master TAPCELL_ASAP7_75t_R
@@ -90,9 +97,17 @@ set hold_margin 5
 # CLOCK TREE
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_cluster_size 24
 
 # ROUTING
 set top_signal_layer M7
 set power_layers {M8 M9}
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
+# FINISHING
+# Each threshold voltage has its own implant layer, so every flavour gets its own fillers.
+set fill_cells {}
+foreach vt $vt_flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

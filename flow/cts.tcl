@@ -1,0 +1,91 @@
+source [file dirname [info script]]/common.tcl
+
+open_stage 5_place
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# The tree builder would give the register files a tree of their own, clocked well before their flops.
+# Their clock pins are taken off for the build and then hung on the nearest leaf of the register tree
+# of the same clock.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![sta::is_clock [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]} continue
+    lappend macro_clock_pins [list $iterm $net]
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size
+
+# Leaf nets of the tree below a net: those that reach register clock pins.
+proc leaf_nets {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver_distance {net x y} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found dx dy
+      return [expr {abs($dx - $x) + abs($dy - $y)}]
+    }
+  }
+  return 1e12
+}
+
+foreach pair $macro_clock_pins {
+  lassign $pair iterm root
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set leaves [leaf_nets $root]
+  if {![llength $leaves]} {
+    set leaves [list $root]
+  }
+  set nearest [lindex [lsort -real -index 1 [lmap net $leaves { list $net [driver_distance $net $x $y] }]] 0 0]
+  $iterm connect $nearest
+}
+
+set_propagated_clock [all_clocks]
+set clock_tree_built 1
+read_constraints
+report_clock_skew -setup -corner ss > $build_dir/reports/6_cts.skew.txt
+report_clock_skew -hold -corner ff >> $build_dir/reports/6_cts.skew.txt
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+report_stage 6_cts
+save_stage 6_cts

@@ -1,0 +1,17 @@
+source [file dirname [info script]]/common.tcl
+
+set clock_tree_built 1
+open_stage 8_droute
+
+# FILL
+filler_placement $fill_cells
+connect_supplies
+check_placement -verbose
+
+# FINAL TIMING
+# Opens left by the router are reported here and stay visible at sign-off, so extraction carries on past them.
+check_antennas -report_file $build_dir/reports/9_final.antenna.txt
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+report_stage 9_final
+write_verilog $build_dir/9_final.v
+save_stage 9_final
