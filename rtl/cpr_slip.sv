@@ -226,7 +226,7 @@ module cpr_slip (
   logic       row_pilot;
 
   assign row_pilot = (pilot_lanes(line_row) != 8'd0);
-  assign pop = line_row[VALID] && row_pilot && !queue_empty;
+  assign pop = line_row[VALID] && row_pilot;
   assign row_slip = (!queue_empty && head[7:2] == leaving_segment) ? head[1:0] : last_slip;
   assign turns = row_slip + line_row[185:184];
 
