@@ -133,8 +133,9 @@ class Shadow:
 
 # SCENARIO
 class Case:
-    def __init__(self, name, seed, noise=8.0, phase=300.0, drift=0.02, walk=0.4):
+    def __init__(self, name, seed, noise=8.0, phase=300.0, drift=0.02, walk=0.4, outliers=0.0):
         self.name = name
+        self.outliers = outliers
         self.random = random.Random(seed)
         self.noise = noise
         self.phase = phase
@@ -237,6 +238,8 @@ class Case:
         return phases
 
     def symbol(self, token, phase):
+        if self.random.random() < self.outliers:
+            return tuple(self.random.choice((-512, 511, self.random.randrange(-512, 512))) for _ in range(2))
         if token in "0123":
             turns = int(token)
             point = complex(QPSK_LEVEL, QPSK_LEVEL) * (1j ** turns)
@@ -444,14 +447,29 @@ def config_run(case):
     case.send([header(OP_STATUS_REQUEST, length=2, tag=0x13), payload(0x13), payload(0x14)])
     case.run(20)
 
+    # each legality rule broken once, every apply rejected
+    for address, bad, good in ((0x00, 0, 32), (0x00, 33, 32), (0x25, 3, 1), (0x26, 6, 1), (0x02, 65, 30)):
+        case.send(write_packet(address, [bad], tag=0x14))
+        case.send(case.apply_words(tag=0x15))
+        case.send(write_packet(address, [good], tag=0x16))
+        case.run(12)
+    case.send([header(OP_STATUS_REQUEST, tag=0x17)])
+    case.run(20)
+
+    # slots at and above L are not checked
+    case.send(write_packet(0x00, [8], tag=0x18))
+    case.send(write_packet(0x28, [3, 6], tag=0x19))
+    activation = case.apply(tag=0x1A)
+    case.run(activation - case.now + 100, sync=(activation - case.now + 1,))
+
     # forwarded packets
     case.send(write_packet(0x01, [5 | (3 << 8)], hop=2, tag=0x20))
     case.send(case.apply_words(hop=5, tag=0x21, extra=2))
     case.send([header(OP_STATUS_REQUEST, hop=1, tag=0x22)])
-    case.send([header(OP_STATUS, tag=0x23), payload(0x3F)])
+    case.send([header(OP_STATUS, length=1, tag=0x23), payload(0x3F)])
     case.send([header(OP_STATUS_REQUEST, broadcast=1, hop=3, tag=0x24)])
     case.send([header(6, broadcast=1, hop=2, length=1, tag=0x25), payload(0x77)])
-    case.send([header(OP_STATUS, hop=2, tag=0x26), payload(0x5)])
+    case.send([header(OP_STATUS, hop=2, length=1, tag=0x26), payload(0x5)])
     case.send([header(OP_STATUS, broadcast=1, address=3, length=1, tag=0x27), payload(0x6)])
     case.run(30)
 
@@ -472,7 +490,7 @@ def config_run(case):
     activation = case.apply(tag=0x43)
     case.run(activation - case.now + 120, sync=(activation - case.now,))
 
-    # a write that wraps from 0x3f to 0x00, then the final status
+    # a write that wraps from the last slot to 0x00, then the final status
     case.send(write_packet(0x3F, [0, 12], tag=0x50))
     case.run(10)
     activation = case.apply(tag=0x51)
@@ -644,8 +662,7 @@ def soak(case):
     case.reset()
     case.idle(2)
     case.run(40)
-    for round_number in range(6):
-        length = case.random.randrange(1, 33)
+    for length in (2, 5, 6, 7, 3, 9, 13, 20, 31, 32):
         tokens = [case.random.choice("QQAB") for _ in range(length)]
         for _ in range(case.random.randrange(0, 3)):
             slot = case.random.randrange(length)
@@ -655,12 +672,12 @@ def soak(case):
         case.send(config.words())
         case.run(40)
         case.run(case.apply() - case.now)
-        rows = config.latency + 120
+        rows = config.latency + 100
         valid = [case.random.random() < 0.85 for _ in range(rows)]
         valid[0] = True
         syncs = [0] + [k for k in range(1, rows) if case.random.random() < 0.01]
         case.add_rows(rows, lambda k: valid[k], set(syncs), lambda k: case.random.random() < 0.8)
-        if round_number % 2:
+        if length % 2:
             case.jump(case.now - 100, case.random.randrange(8), 1024 * case.random.randrange(1, 4))
     case.idle(80)
 
@@ -675,9 +692,9 @@ RUNS = {
     "windows": (windows, dict(seed=7, phase=3900.0)),
     "gated_reset": (gated_reset, dict(seed=8, phase=2500.0)),
     "qam16": (qam16, dict(seed=9, phase=1200.0)),
-    "qam64": (qam64, dict(seed=10, phase=-400.0, noise=4.0)),
-    "ties": (ties, dict(seed=11, phase=0.0, drift=0.0, walk=0.0, noise=0.0)),
-    "soak": (soak, dict(seed=12, phase=1800.0)),
+    "qam64": (qam64, dict(seed=10, phase=-400.0, noise=4.0, outliers=0.01)),
+    "ties": (ties, dict(seed=11, phase=0.0, drift=0.0, walk=0.0, noise=0.0, outliers=0.02)),
+    "soak": (soak, dict(seed=12, phase=1800.0, outliers=0.02)),
 }
 
 
