@@ -10,7 +10,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-set_dont_use $dont_use_cells
+set_dont_use $synth_dont_use
 set_tie_cells -high $tie_high -low $tie_low -per_port
 
 # DESIGN
