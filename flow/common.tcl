@@ -18,6 +18,7 @@ proc read_libraries {} {
   foreach lib [corner_libs FF] {
     read_liberty -corner ff $lib
   }
+  set_dont_use $::dont_use_cells
 }
 
 proc set_wires {} {

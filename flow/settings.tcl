@@ -41,11 +41,10 @@ set clock_layers M4-M7
 set layer_adjustment 0.25
 
 # CELL CHOICE
-# DFFHQx4 has no scan twin, so every flop must map to DFFHQN, which the scan swap turns into SDFH.
-# The narrow xp cells stay out to ease pin access, as in the platform's own setup.
-set dont_use_cells {
-  *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *DC_ASAP7*
-}
+# The narrow xp cells stay out to ease pin access, as in the platform's own setup. DFFHQx4 has no scan
+# twin, and synthesis may map only to DFFHQN, which the scan swap turns into SDFH.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *DC_ASAP7*}
+set synth_dont_use [concat $dont_use_cells {SDF* ICG*}]
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 
