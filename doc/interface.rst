@@ -48,8 +48,8 @@ Latency
 -------
 
 L = M + ceil(K / 8) + D_p + 41 cycles, from the rising edge that samples a row on eq_* to the rising edge after
-which it is on dm_*. The default configuration gives 62 cycles and the deepest (M = 63, K = 31, D_p = 64) gives
-172.
+which it is on dm_*. The default configuration gives 62 cycles and the deepest (M = 31, K = 31, D_p = 64) gives
+140.
 
 Configuration channel
 ---------------------
@@ -123,7 +123,7 @@ The shadow, pending and active sets each hold these registers. Packets write the
 address    name        bits      field                                          default
 =========  ==========  ========  =============================================  ========
 0x00       PATTERN     5:0       L, pattern length in slots                     1
-0x01       WINDOWS     5:0       M, anchor window half-width in rows            4
+0x01       WINDOWS     5:0       M, anchor window half-width in rows (0 to 31)  4
 0x01       WINDOWS     12:8      K, search window half-width in symbols         4
 0x02       SLIP        6:0       D_p, slip line depth in rows                   16
 0x20+s     SLOT s      1:0       class of slot s                                0

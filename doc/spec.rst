@@ -78,7 +78,7 @@ For every lane of a valid row whose class is QPSK (pilot slots included), with I
 (p, r) is the fourth power of the symbol, scaled. Other lanes and bubbles give (0, 0). The row sum X(c) is the sum
 of (p, r) over the row's 8 lanes, and the flag h(c) is 1 when the row has at least one valid QPSK lane.
 
-The window is centred on the row and spans 2M+1 rows, with M configured from 0 to 63:
+The window is centred on the row and spans 2M+1 rows, with M configured from 0 to 31:
 
 - Y(c) = sum of X(k) for k from c-M to c+M
 - H(c) = sum of h(k) over the same rows
@@ -96,7 +96,7 @@ The angle comes from a vectoring CORDIC with the angle θ held in 16 bits (65536
 
 α(i) = R(65536 atan(2^-i) / 2 pi): 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5.
 
-r4 is the carrier phase modulo a quarter turn, in 4096 units. X fits in 18 bits signed, Y in 24 bits signed, and x
+r4 is the carrier phase modulo a quarter turn, in 4096 units. X fits in 18 bits signed, Y in 23 bits signed, and x
 and y in 26 bits signed over all iterations.
 
 Unwrap
@@ -226,7 +226,7 @@ Line depths and latency
 Each side path meets its words exactly at the read side of a line. M, K and D_p are configured, and the depths of
 the other two lines follow:
 
-- anchor line, D_a = M + 16, at most 79 of the macro's 128 entries
+- anchor line, D_a = M + 16, at most 47 of the macro's 128 entries
 - search line, D_s = ceil(K / 8) + 12, at most 16 of 64
 - slip line, D_p from 8 to 64
 
@@ -234,7 +234,7 @@ A row sampled on the eq_* pins at rising edge t appears on the dm_* pins after r
 
     L = M + ceil(K / 8) + D_p + 41
 
-The deepest setting (M = 63, K = 31, D_p = 64) gives L = 172 cycles, within the 330 that the slice merge is sized
+The deepest setting (M = 31, K = 31, D_p = 64) gives L = 140 cycles, within the 330 that the slice merge is sized
 for. D_p trims the latency in steps of one cycle.
 
 The fixed part of 41 cycles is made of:
@@ -252,9 +252,10 @@ derotator                                   4
 quadrant rotation and output register       2
 ==========================================  ======
 
-M is limited to 63, which keeps the window's row sums in a 127-entry buffer of flip-flops. Windows beyond 127 rows
-(1016 symbols) add no accuracy at the linewidths of interest, and the anchor line then uses at most 79 of its 128
-entries.
+M is limited to 31, which keeps the window's row sums in a 63-entry buffer of flip-flops. That buffer costs about
+120 cells a row, and the trial synthesis at M up to 63 came to 100,000 cells against a working ceiling of 110,000
+(see the runs). A window of 63 rows holds 504 symbols, far more QPSK anchors than the phase noise at 90 GBd lets
+one average usefully, and the anchor line then uses at most 47 of its 128 entries.
 
 Configuration
 -------------
@@ -267,7 +268,7 @@ pipeline at that row. A configuration is legal when:
 - 1 <= L <= 32
 - the class of every slot below L is 0, 1 or 2, and a pilot slot below L is of class 0 (slots at or above L are
   not checked)
-- M <= 63, K <= 31 and 8 <= D_p <= 64
+- M <= 31, K <= 31 and 8 <= D_p <= 64
 
 A pattern of L slots has a pilot within any L consecutive symbols if it has one at all, so the first pilot at or
 after a row is at most floor((L - 1) / 8) <= 3 rows later in the same segment. A decision is visible 4 rows before
