@@ -109,9 +109,18 @@ module cpr_derot #(
   );
 
   // INPUT REGISTER
-  // This stage runs on the ungated clock, because the unit gate opens one edge after a valid row arrives.
+  // The unit gate opens one edge after a valid row arrives, so the row and choice flops have a gate of their
+  // own, enabled by the row's valid bit, and load valid rows only.
+  logic         input_clk;
   logic [191:0] input_row;
   logic [31:0]  input_choice;
+
+  cpr_clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (held_row[VALID]),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin
@@ -121,7 +130,7 @@ module cpr_derot #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk) begin
     input_row <= held_row;
     input_choice <= choice;
   end

@@ -151,14 +151,23 @@ module cpr_search #(
   end
 
   // INPUT REGISTER
-  // This stage runs on the ungated clock, because the unit gate opens one edge after a valid row arrives.
-  // The symbol is held twice, once for the products and once for the sums, to halve the fan-out of each flop.
+  // The unit gate opens one edge after a valid row arrives, so the symbol flops have a gate of their own,
+  // enabled by the row's valid bit, and load valid rows only. The symbol is held twice, once for the products
+  // and once for the sums, to halve the fan-out of each flop.
+  logic              input_clk;
   logic signed [9:0] in_i      [8];
   logic signed [9:0] in_q      [8];
   logic signed [9:0] in_i_copy [8];
   logic signed [9:0] in_q_copy [8];
   logic        [7:0] in_wide;
   logic        [7:0] in_active;
+
+  cpr_clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (row_valid),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_input
     logic [1:0] lane_class;
@@ -172,7 +181,7 @@ module cpr_search #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge input_clk) begin
       in_i[lane] <= coarse_row[23*lane +: 10];
       in_q[lane] <= coarse_row[23*lane+10 +: 10];
       in_i_copy[lane] <= coarse_row[23*lane +: 10];
