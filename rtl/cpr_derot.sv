@@ -45,7 +45,6 @@ module cpr_derot #(
     endcase
   endfunction
 
-  // Signed sine of test offset k, 16k - 8(T-1) phase units.
   function automatic logic signed [7:0] sine_of_phase(input logic [3:0] phase);
     logic signed [7:0] sine;
     sine = 8'sd0;

@@ -191,7 +191,6 @@ module cpr_search #(
   end
 
   // TEST ROTATIONS AND NEAREST POINT
-  // Offsets of equal magnitude and opposite sign share their products.
   logic signed [7:0] error_i [8][TEST_PHASES];
   logic signed [7:0] error_q [8][TEST_PHASES];
   logic        [7:0] error_active;
@@ -283,8 +282,6 @@ module cpr_search #(
   end
 
   // TRAILING TERMS AND PAIR SUMS
-  // Window sums run along the symbols, so each step adds the newest distance and drops the one 2K+1
-  // symbols back.
   logic        [7:0] trailing_source [8][TEST_PHASES];
   logic        [7:0] trailing        [8][TEST_PHASES];
   logic signed [8:0] single_sum      [4][TEST_PHASES];
@@ -368,8 +365,7 @@ module cpr_search #(
   end
 
   // MINIMUM SELECT
-  // Each node keeps the sum and index of the smaller child, the left one on a tie, so the lowest index
-  // wins. Levels 1, 3 and the last are registered.
+  // The left child wins a tie, so the lowest index wins. Levels 1, 3 and the last are registered.
   localparam int NODES_1 = (TEST_PHASES + 1) / 2;
   localparam int NODES_2 = (NODES_1 + 1) / 2;
   localparam int NODES_3 = (NODES_2 + 1) / 2;
