@@ -262,6 +262,7 @@ module cpr_tb;
   int          quiet_cycles = 0;                // edges since rst_n was last sampled low
   int          fall_edge = -1;
   int          release_edge = -1;
+  bit          word_since_release = 1'b0;
   bit          out_held = 1'b0;                 // a word on cfg_out that this edge leaves in place
   logic [31:0] out_held_data = '0;
   bit          stalled = 1'b0;
@@ -333,6 +334,10 @@ module cpr_tb;
     out_transfer = armed && cfg_out_valid === 1'b1 && stim[cycle].ready;
     out_held = armed && cfg_out_valid === 1'b1 && !stim[cycle].ready;
     out_held_data = cfg_out_data;
+    if (in_transfer && release_edge >= 0 && !word_since_release)
+      $display("cycle %0d first word after reset taken, t_r + %0d", cycle, cycle - release_edge);
+    if (in_transfer)
+      word_since_release = 1'b1;
     if (offering) begin
       offer_wait++;
       if (offer_wait > CFG_WAIT_LIMIT)
@@ -374,8 +379,10 @@ module cpr_tb;
       quiet_cycles = 0;
     end
     else begin
-      if (fall_edge >= 0)
+      if (fall_edge >= 0) begin
         release_edge = cycle;
+        word_since_release = 1'b0;
+      end
       fall_edge = -1;
       if (reset_seen)
         quiet_cycles++;

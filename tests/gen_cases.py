@@ -542,6 +542,19 @@ def backpressure(case):
         case.run(20, ready=0)
         case.run(case.random.randrange(2, 6))
 
+    # status replies back to back and interleaved with forwarded headers, ready toggling
+    for k in range(4):
+        case.send([header(OP_STATUS_REQUEST, tag=0x90 + k)])
+    case.run(30)
+    pattern = [k % 3 == 0 for k in range(80)]
+    for k in range(6):
+        case.send([header(OP_STATUS_REQUEST, tag=0xA0 + k)])
+        case.send([header(OP_WRITE, hop=2, tag=0xB0 + k)])
+    case.run(80, ready=lambda k: pattern[k])
+    case.send([header(OP_STATUS_REQUEST, length=3, tag=0xC0), payload(1), payload(2), payload(3)])
+    case.send([header(OP_STATUS_REQUEST, tag=0xC1)])
+    case.run(40, ready=lambda k: k % 2 == 0)
+
     # an apply with the channel drained
     case.run(120)
     case.send(Config(MIXED, anchor=5, search=7, slip=14).words())
