@@ -3,6 +3,7 @@
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -121,11 +122,15 @@ class Connectivity:
 
 def read_report(path):
     chains = {}
+    pairs = []
     current = None
     with open(path) as report:
         for number, line in enumerate(report, 1):
             header = re.match(r"^chain (\d+) length (\d+) in (\S+) out (\S+)\s*$", line)
-            if header:
+            pair = re.match(r"^synchronizer (\S+) (\S+)\s*$", line)
+            if pair:
+                pairs.append((pair.group(1).replace("\\", ""), pair.group(2).replace("\\", "")))
+            elif header:
                 current = int(header.group(1))
                 chains[current] = {"length": int(header.group(2)), "order": []}
             elif line.startswith("#") or not line.strip():
@@ -136,7 +141,7 @@ def read_report(path):
                 raise ChainError(f"{path}:{number}: unparsed line: {line.strip()[:80]}")
     if not chains:
         raise ChainError(f"{path}: no chain found")
-    return chains
+    return chains, pairs
 
 
 def main():
@@ -159,14 +164,17 @@ def main():
     results = args.out / f"{args.name}.tsv"
     rows = []
     try:
-        if args.layout:
-            if not args.layout.is_file():
-                raise ChainError(f"{args.layout}: no such file")
-            netlist = layout_netlist(args.layout, run_dir)
-        else:
-            netlist = args.netlist
-            if not netlist.is_file():
-                raise ChainError(f"{netlist}: no such file")
+        # The flow may write these files again while this check runs, so it works on copies.
+        design = args.layout or args.netlist
+        if not design.is_file():
+            raise ChainError(f"{design}: no such file")
+        copy = run_dir / design.name
+        shutil.copyfile(design, copy)
+        netlist = layout_netlist(copy, run_dir) if args.layout else copy
+        report = None
+        if args.report:
+            report = run_dir / args.report.name
+            shutil.copyfile(args.report, report)
         modules = parse(netlist)
         top = top_module(modules)
         connectivity = Connectivity(modules[top])
@@ -199,15 +207,23 @@ def main():
                      "pass" if balance <= args.balance_max else "fail"))
 
         # REPORT
-        if args.report:
-            report = read_report(args.report)
+        if report:
+            chain_report, pairs = read_report(report)
             differ = [index for index, (order, _) in enumerate(chains)
-                      if index not in report or report[index]["order"] != order
-                      or report[index]["length"] != len(order)]
-            differ += [index for index in report if index >= args.chains]
+                      if index not in chain_report or chain_report[index]["order"] != order
+                      or chain_report[index]["length"] != len(order)]
+            differ += [index for index in chain_report if index >= args.chains]
             for index in differ[:5]:
                 print(f"chain {index} differs from {args.report}")
             rows.append(("scan_report_differs", len(differ), 0, "pass" if not differ else "fail"))
+
+            # A synchronizer's first stage must shift straight into its second and never end a chain.
+            successor = {order[position]: order[position + 1] if position + 1 < len(order) else None
+                         for order, _ in chains for position in range(len(order))}
+            split = [first for first, second in pairs if successor.get(first) != second]
+            for first in split[:5]:
+                print(f"synchronizer stage {first} is not followed by its second stage")
+            rows.append(("scan_synchronizers_split", len(split), 0, "pass" if not split else "fail"))
 
         # SHIFT
         if not args.no_simulation:
