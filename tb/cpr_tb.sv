@@ -82,6 +82,7 @@ module cpr_tb;
   int    low_ps = 355;
   int    errors = 0;
   bit    stopped = 1'b0;
+  bit    concluded = 1'b0;
 
   function automatic void fail_now(string message);
     errors++;
@@ -458,6 +459,9 @@ module cpr_tb;
   endtask
 
   function automatic void conclude();
+    if (concluded)
+      return;
+    concluded = 1'b1;
     if (errors != 0) begin
       $display("%0d errors", errors);
       $display("BENCH FAIL");
