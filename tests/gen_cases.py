@@ -93,9 +93,9 @@ class Shadow:
             word = self.registers[0x20 + slot]
             if (word & 3) == 3 or ((word >> 2) & 1 and word & 3):
                 return False
-        search = (self.registers[0x01] >> 8) & 0x1F
+        anchor = self.registers[0x01] & 0x3F
         slip = self.registers[0x02] & 0x7F
-        return search <= 31 and 8 <= slip <= 64
+        return anchor <= 31 and 8 <= slip <= 64
 
     def config(self):
         length = self.registers[0x00] & 0x3F
@@ -353,7 +353,7 @@ SLIP = "QAAAQ2BB" "QBBAQBB1"
 SPARSE = "QAAAQA2A" "QAAAQAAA" "QBBBQBBB" "QAAAQBBB"
 QAM16 = "QAAAAAAA" "2AAAAAAA" "QAAAAAAA"
 QAM64 = "QBBBBB1BBBBB"
-DEEPEST = dict(anchor=63, search=31, slip=64)
+DEEPEST = dict(anchor=31, search=31, slip=64)
 
 
 def start(case, config, lead=16):
@@ -448,7 +448,8 @@ def config_run(case):
     case.run(20)
 
     # each legality rule broken once, every apply rejected
-    for address, bad, good in ((0x00, 0, 32), (0x00, 33, 32), (0x25, 3, 1), (0x26, 6, 1), (0x02, 65, 30)):
+    for address, bad, good in ((0x00, 0, 32), (0x00, 33, 32), (0x25, 3, 1), (0x26, 6, 1), (0x02, 65, 30),
+                               (0x01, 32 | (20 << 8), 6 | (20 << 8)), (0x01, 63, 6 | (20 << 8))):
         case.send(write_packet(address, [bad], tag=0x14))
         case.send(case.apply_words(tag=0x15))
         case.send(write_packet(address, [good], tag=0x16))
@@ -611,7 +612,7 @@ def gaps(case):
 
 def windows(case):
     settings = (dict(anchor=0, search=0, slip=8), DEEPEST, dict(anchor=0, search=31, slip=8),
-                dict(anchor=63, search=0, slip=64), dict(anchor=1, search=9, slip=8))
+                dict(anchor=31, search=0, slip=64), dict(anchor=1, search=9, slip=8))
     patterns = (MIXED, MIXED, QAM16, SLIP, "QA1B")
     config = Config(patterns[0], **settings[0])
     activation = start(case, config)
@@ -680,7 +681,7 @@ def soak(case):
         for _ in range(case.random.randrange(0, 3)):
             slot = case.random.randrange(length)
             tokens[slot] = str(case.random.randrange(4))
-        config = Config("".join(tokens), case.random.randrange(64), case.random.randrange(32),
+        config = Config("".join(tokens), case.random.randrange(32), case.random.randrange(32),
                         case.random.randrange(8, 65))
         case.send(config.words())
         case.run(40)
@@ -714,7 +715,7 @@ RUNS = {
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases of the top-level testbench.")
     parser.add_argument("names", nargs="*", help="runs to write (default: all)")
-    parser.add_argument("--test-phases", type=int, default=8, help="TEST_PHASES of the design")
+    parser.add_argument("--test-phases", type=int, default=4, help="TEST_PHASES of the design")
     arguments = parser.parse_args()
     for name in arguments.names or RUNS:
         builder, options = RUNS[name]
