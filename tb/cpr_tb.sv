@@ -465,6 +465,7 @@ module cpr_tb;
     if (errors != 0) begin
       $display("%0d errors", errors);
       $display("BENCH FAIL");
+      $error("%0d errors in case %s", errors, test_name);
     end
     else begin
       $display("BENCH PASS");
