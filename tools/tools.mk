@@ -6,7 +6,7 @@ synthesize = FLOW_SETTINGS=flow/settings.tcl SYNTH_DIR=$(1) SYNTH_EFFORT=$(SYNTH
 	|| { tail -20 $(1)/synth.log; exit 1; }
 
 # PLACE AND ROUTE
-STAGE_HOOK ?= tools/hooks/stage.tcl
-export STAGE_HOOK
+HOOK_DIR := tools/hooks
+export HOOK_DIR
 run_stage = laypnr -threads $(THREADS) -no_splash -exit -log $(BUILD_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null \
 	|| { grep -E "^(\[ERROR|Error|ERROR)" $(BUILD_DIR)/logs/$(1).log | tail -5; tail -5 $(BUILD_DIR)/logs/$(1).log; exit 1; }
