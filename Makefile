@@ -15,7 +15,7 @@ include tools/tools.mk
 BUILD_DIR ?= build/flow
 SDC_FILE := constraints/cpr_func.sdc
 STAMP := $(PYTHON) flow/stamp.py
-FLOW_COMMON := flow/common.tcl $(SDC_FILE) $(wildcard $(STAGE_HOOK))
+FLOW_COMMON := flow/common.tcl $(SDC_FILE)
 SETTINGS := flow/settings.tcl:PLATFORM+WIRES+CELL CHOICE
 export BUILD_DIR THREADS SDC_FILE
 
@@ -45,7 +45,8 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.sum
 define layout_stage
 $(BUILD_DIR)/$(1).sum: $(2) FORCE
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
-	@$(STAMP) $$@ $(2) flow/$(3).tcl $(FLOW_COMMON) "$(SETTINGS)+$(4)" $(5)
+	@$(STAMP) $$@ $(2) flow/$(3).tcl $(FLOW_COMMON) "$(SETTINGS)+$(4)" $(5) \
+	  $(wildcard $(HOOK_DIR)/open.tcl $(HOOK_DIR)/$(3).tcl)
 
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).sum
 	$(call run_stage,$(3))

@@ -63,7 +63,7 @@ proc open_stage {previous} {
   set_wires
   set_layers
   read_constraints
-  run_hook
+  run_hook open
 }
 
 proc save_stage {stage} {
@@ -72,10 +72,10 @@ proc save_stage {stage} {
   write_def $build_dir/$stage.def
 }
 
-# Tool-specific settings live outside the flow and are sourced when the make include names them.
-proc run_hook {} {
-  if {[info exists ::env(STAGE_HOOK)] && $::env(STAGE_HOOK) ne ""} {
-    uplevel #0 [list source $::env(STAGE_HOOK)]
+# Settings and steps that only one tool has live outside the flow, in a folder that the make include names.
+proc run_hook {name} {
+  if {[info exists ::env(HOOK_DIR)] && [file exists $::env(HOOK_DIR)/$name.tcl]} {
+    uplevel #0 [list source $::env(HOOK_DIR)/$name.tcl]
   }
 }
 

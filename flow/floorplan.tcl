@@ -6,7 +6,7 @@ read_verilog $::env(NETLIST)
 link_design $design
 set_wires
 read_constraints
-run_hook
+run_hook open
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -46,13 +46,17 @@ set_layers
 # MACROS
 # Each line is three register files side by side on the south edge, flush with the core so that no short
 # row is left under them. The pin edge carries a routing channel, the other edges a halo.
+set m5_grid [[$block findTrackGrid [[$block getTech] findLayer M5]] getGridX]
+set m5_origin [expr {[lindex $m5_grid 0] / double($dbu)}]
+set m5_step [expr {([lindex $m5_grid 1] - [lindex $m5_grid 0]) / double($dbu)}]
+set macro_pin_width 0.024
 set core_left $core_margin
 set core_right [expr {$core_margin + $core_width}]
 foreach {line plan} $macro_lines {
-  set macros [lsort -dictionary [lmap inst [$block getInsts] {
+  set macros [lmap pair [lsort -dictionary -index 0 [lmap inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [string first $line [$inst getName]] < 0} continue
-    set inst
-  }]]
+    list [$inst getName] $inst
+  }]] { lindex $pair 1 }]
   if {[llength $macros] != 3} {
     error "expected three macros in $line, found [llength $macros]"
   }
@@ -74,9 +78,19 @@ foreach {line plan} $macro_lines {
   foreach inst $macros {
     if {$orient eq "R0"} {
       set x [expr {$left + $macro_channel}]
+      set pin_x $x
     } else {
       set x [expr {$left + $macro_halo}]
+      set pin_x [expr {$x + $macro_width - $macro_pin_width}]
     }
+
+    # The M4 pins must fall between two M5 tracks. With a track over a pin the router drops a via on it,
+    # whose metal ends too close to the macro's M4 supply stripes.
+    set shift [expr {fmod($pin_x - $m5_origin - ($m5_step - $macro_pin_width) / 2.0, $m5_step)}]
+    if {$shift < 0} {
+      set shift [expr {$shift + $m5_step}]
+    }
+    set x [expr {round(($x - $shift) * $dbu) / double($dbu)}]
     place_macro -macro_name [$inst getName] -location [list $x $core_margin] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     set left [expr {$left + $pitch}]

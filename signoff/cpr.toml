@@ -15,6 +15,57 @@ sdc = ["constraints/cpr_func.sdc"]
 name = "shift"
 sdc = ["constraints/cpr_shift.sdc"]
 
+# PORTS
+# The functional ports keep their budgets in shift mode, and the scan ports are held to the delays that
+# the constraints give them in each mode.
+[[timing.port]]
+name = "eq_*"
+modes = ["shift"]
+input_ns = [0.0, 0.285]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "dm_*"
+modes = ["shift"]
+output_ns = [0.0, 0.320]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 0.390]
+output_ns = [0.0, 0.390]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "clk_core"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"

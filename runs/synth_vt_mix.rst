@@ -1,0 +1,58 @@
+Synthesis Vt mix and first placements
+=====================================
+
+Synthesis maps at the slow corner with LVT, RVT and SLVT all allowed. The price that synthesis puts on
+leakage decides how much SLVT it takes, and the cap is 28% of the cells. We tried four prices on the RTL of
+commit 5edda80 at eight test phases, then placed the chosen netlist, and placed again once the RTL moved to
+four test phases.
+
+Leakage price
+-------------
+
+==============  =======  ======  ======  ======  =====================
+leakage price   cells    LVT     RVT     SLVT    estimated setup miss
+==============  =======  ======  ======  ======  =====================
+0.05            128,955  24.8%   50.9%   24.3%   80 ps
+0.10            129,163  30.7%   53.2%   16.0%   93 ps
+0.15            130,453  34.6%   53.5%   11.9%   98 ps
+0.40            131,436  33.3%   63.0%    3.6%   94 ps
+==============  =======  ======  ======  ======  =====================
+
+The estimate hardly moves with the mix, because the miss comes from logic depth in the anchor estimator and
+the search array, not from the cells' speed. We kept 0.10, which leaves room under the cap for the Vt swaps of
+timing repair. Repair took SLVT from 16% to 24% at placement and to 27% after the clock tree, so a lower
+price would have pushed the layout over the cap.
+
+Placement at eight test phases
+------------------------------
+
+The first placement used the flow's own cell bans only in synthesis, and repair then placed narrow xp cells
+and HB1xp67 port buffers. With the bans applied in every stage the slack at placement rose from +11.8 ps to
++14.1 ps, so the bans cost nothing.
+
+=============  ========  ===========  ===========  ========  ======
+stage          WNS (ps)  TNS (ps)     hold FF      cells     SLVT
+=============  ========  ===========  ===========  ========  ======
+placement      +14.1     0            -5.6         138,184   23.7%
+clock tree     -17.6     -2,628       +0.8         142,784   26.6%
+=============  ========  ===========  ===========  ========  ======
+
+After the tree the worst path ran from ``u_search.in_q_copy[6][1]`` to ``u_search.error_i[6][2][5]``:
+24 SLVT cells and 656 ps of logic, launched at 286 ps and captured at 241 ps of clock latency. The derates
+on the unshared part of the tree took about 37 ps, more than the 24 ps that the budget allows.
+
+::
+
+    u_search.error_i[6][2][5]$_DFF_P_/D (SDFHx1_ASAP7_75t_SL)  924.71  942.33  -17.62 (VIOLATED)
+    u_search.error_i[6][2][3]$_DFF_P_/D (SDFHx1_ASAP7_75t_SL)  918.79  931.63  -12.84 (VIOLATED)
+    u_interp.q_sin_5[6][20]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)     921.51  931.21   -9.70 (VIOLATED)
+
+Four test phases
+----------------
+
+The RTL then moved to ``TEST_PHASES = 4`` with a shorter anchor window. The same flow gave 91,890 synthesized
+cells (16.8% SLVT) on a core of 218.3 x 109.4 um, and timing met through the clock tree. The figures are in
+``runs.csv``.
+
+Not checked here: hold at FF after routing, the shift mode, and anything that sign-off extracts itself.
+The register files have a typical view only, so every figure that rests on them is an estimate.
