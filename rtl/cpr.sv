@@ -1,6 +1,6 @@
 // Carrier phase recovery slice: eight symbols per cycle from the equalizer to the demapper.
 module cpr #(
-  parameter int TEST_PHASES = 8
+  parameter int TEST_PHASES = 4
 ) (
   input  logic         clk_core,
   input  logic         rst_n,

@@ -17,7 +17,7 @@ module cpr_anchor (
 );
 
   localparam int LANES   = 8;
-  localparam int ENTRIES = 127;
+  localparam int ENTRIES = 63;
 
   // ARCTANGENT TABLE
   function automatic logic [15:0] cordic_angle(input int step);
@@ -46,7 +46,7 @@ module cpr_anchor (
     if (rst)
       span <= '0;
     else if (tag_row[186])
-      span <= {1'b0, window_m, 1'b0} + 8'd20;
+      span <= {2'b00, window_m[4:0], 1'b0} + 8'd20;
     else if (span != 8'd0)
       span <= span - 8'd1;
   end
@@ -229,14 +229,14 @@ module cpr_anchor (
   logic [17:0]         buffer_re [ENTRIES];
   logic [17:0]         buffer_im [ENTRIES];
   logic [ENTRIES-1:0]  buffer_flag;
-  logic [6:0]          write_slot;
-  logic [6:0]          read_slot;
-  logic [6:0]          next_read_slot;
+  logic [5:0]          write_slot;
+  logic [5:0]          read_slot;
+  logic [5:0]          next_read_slot;
   logic [ENTRIES-1:0]  read_select;
-  logic [6:0]          last_slot;
-  logic [7:0]          filled;
-  logic [7:0]          next_filled;
-  logic [7:0]          span_rows;
+  logic [5:0]          last_slot;
+  logic [5:0]          filled;
+  logic [5:0]          next_filled;
+  logic [5:0]          span_rows;
   logic signed [17:0]  leaving_re;
   logic signed [17:0]  leaving_im;
   logic                leaving_flag;
@@ -244,16 +244,16 @@ module cpr_anchor (
   logic signed [17:0]  old_im;
   logic                old_flag;
 
-  assign last_slot = {window_m, 1'b0};
-  assign span_rows = {1'b0, window_m, 1'b0} + 8'd1;
+  assign last_slot = {window_m[4:0], 1'b0};
+  assign span_rows = {window_m[4:0], 1'b1};
 
   always_comb begin
     if (rst | restart)
-      next_read_slot = (last_slot == 7'd0) ? 7'd0 : 7'd1;
+      next_read_slot = (last_slot == 6'd0) ? 6'd0 : 6'd1;
     else if (read_slot == last_slot)
-      next_read_slot = 7'd0;
+      next_read_slot = 6'd0;
     else
-      next_read_slot = read_slot + 7'd1;
+      next_read_slot = read_slot + 6'd1;
   end
 
   always_ff @(posedge anchor_clk) begin
@@ -263,7 +263,7 @@ module cpr_anchor (
       write_slot <= read_slot;
     read_slot <= next_read_slot;
     for (int entry = 0; entry < ENTRIES; entry++)
-      read_select[entry] <= (next_read_slot == 7'(entry));
+      read_select[entry] <= (next_read_slot == 6'(entry));
   end
 
   always_ff @(posedge anchor_clk) begin
@@ -277,7 +277,7 @@ module cpr_anchor (
     leaving_re   = '0;
     leaving_im   = '0;
     leaving_flag = 1'b0;
-    if (last_slot == 7'd0) begin
+    if (last_slot == 6'd0) begin
       leaving_re   = row_re;
       leaving_im   = row_im;
       leaving_flag = row_flag;
@@ -297,7 +297,7 @@ module cpr_anchor (
     if (restart)
       next_filled = '0;
     else if (filled < span_rows)
-      next_filled = filled + 8'd1;
+      next_filled = filled + 6'd1;
   end
 
   always_ff @(posedge anchor_clk) begin
@@ -321,9 +321,9 @@ module cpr_anchor (
   end
 
   // STAGE 7: WINDOW SUM
-  logic signed [23:0] window_re;
-  logic signed [23:0] window_im;
-  logic [6:0]         window_flags;
+  logic signed [22:0] window_re;
+  logic signed [22:0] window_im;
+  logic [5:0]         window_flags;
 
   always_ff @(posedge anchor_clk) begin
     if (rst | restart) begin
@@ -331,9 +331,9 @@ module cpr_anchor (
       window_im    <= '0;
       window_flags <= '0;
     end else begin
-      window_re    <= window_re + 24'(row_re) - 24'(old_re);
-      window_im    <= window_im + 24'(row_im) - 24'(old_im);
-      window_flags <= window_flags + 7'(row_flag) - 7'(old_flag);
+      window_re    <= window_re + 23'(row_re) - 23'(old_re);
+      window_im    <= window_im + 23'(row_im) - 23'(old_im);
+      window_flags <= window_flags + 6'(row_flag) - 6'(old_flag);
     end
   end
 
@@ -349,11 +349,11 @@ module cpr_anchor (
     if (rst | restart)
       cordic_update[0] <= 1'b0;
     else
-      cordic_update[0] <= (window_flags != 7'd0);
+      cordic_update[0] <= (window_flags != 6'd0);
   end
 
   always_ff @(posedge anchor_clk) begin
-    if (window_re > 24'sd0) begin
+    if (window_re > 23'sd0) begin
       cordic_x[0]     <= 26'(window_re);
       cordic_y[0]     <= 26'(window_im);
       cordic_theta[0] <= 16'd32800;

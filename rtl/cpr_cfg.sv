@@ -43,12 +43,14 @@ module cpr_cfg (
 
   function automatic logic set_legal(input logic [SET_BITS-1:0] set);
     logic [5:0] length;
+    logic [5:0] window;
     logic [6:0] depth;
     logic [1:0] slot_class;
     logic       slot_pilot;
     length    = set[5:0];
+    window    = set[11:6];
     depth     = set[23:17];
-    set_legal = (length >= 6'd1) && (length <= 6'd32) && (depth >= 7'd8) && (depth <= 7'd64);
+    set_legal = (length >= 6'd1) && (length <= 6'd32) && (window <= 6'd31) && (depth >= 7'd8) && (depth <= 7'd64);
     for (int slot = 0; slot < 32; slot++) begin
       slot_class = set[24 + 5*slot +: 2];
       slot_pilot = set[24 + 5*slot + 2];
