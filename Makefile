@@ -68,11 +68,11 @@ $(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/9_final.odb flow/gds_merge.py
 # CHECKS
 EARLY_DIR := build/signoff/$(DESIGN).early
 early: $(BUILD_DIR)/5_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/5_place.def --out $(EARLY_DIR)
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/5_place.def --out $(EARLY_DIR) -j $(THREADS)
 
 floorplan-check: $(BUILD_DIR)/5_place.odb
 	$(PYTHON) scripts/floorplan_check.py --def $(BUILD_DIR)/5_place.def --settings flow/settings.tcl \
-	  --chains $(BUILD_DIR)/reports/scan_chains.txt
+	  --chains $(BUILD_DIR)/reports/scan_chains.txt --netlist $(BUILD_DIR)/1_synth.v
 
 picture:
 	scripts/layout_picture.sh $(lastword $(wildcard $(BUILD_DIR)/5_place.def $(BUILD_DIR)/9_final.def)) \

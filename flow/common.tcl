@@ -79,6 +79,15 @@ proc run_hook {name} {
   }
 }
 
+# Extracted parasitics pass through a SPEF, which reaches timing in every tool, at both corners.
+proc annotate_extracted {stage} {
+  global platform_dir build_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$stage.spef
+  read_spef -corner ss $build_dir/$stage.spef
+  read_spef -corner ff $build_dir/$stage.spef
+}
+
 proc report_stage {stage} {
   global build_dir
   set report $build_dir/reports/$stage

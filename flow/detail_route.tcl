@@ -11,7 +11,7 @@ detailed_route -output_drc $build_dir/reports/8_droute.drc.rpt \
 run_hook detail_route
 
 # REPORTS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+annotate_extracted 8_droute
 report_stage 8_droute
 
 save_stage 8_droute

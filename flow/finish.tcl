@@ -9,9 +9,8 @@ connect_supplies
 check_placement -verbose
 
 # FINAL TIMING
-# Opens left by the router are reported here and stay visible at sign-off, so extraction carries on past them.
 check_antennas -report_file $build_dir/reports/9_final.antenna.txt
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+annotate_extracted 9_final
 report_stage 9_final
 write_verilog $build_dir/9_final.v
 save_stage 9_final
