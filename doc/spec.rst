@@ -150,8 +150,8 @@ The coarse word is w = rot(z, cos, sin). It is computed for every lane, whatever
 Search array
 ------------
 
-The test offsets are o(k) = 16k - 8(T-1) for k = 0 to T-1, with T = TEST_PHASES (8 by default, so -56 to +56 in
-steps of 16, about 1.4 degrees). Each has the constant coefficients cT(k) = R(512 cos(2 pi o(k) / 4096)) and
+The test offsets are o(k) = 16k - 8(T-1) for k = 0 to T-1, with T = TEST_PHASES (4, set from the trial synthesis, so -24 to +24 in steps of 16,
+about 1.4 degrees). Each has the constant coefficients cT(k) = R(512 cos(2 pi o(k) / 4096)) and
 sT(k) = R(512 sin(2 pi o(k) / 4096)). For each 16QAM and 64QAM lane the test symbol is v(k) = rot(w, cT(k), sT(k)).
 
 The nearest-point error of one component x of v(k):

@@ -291,7 +291,7 @@ class Config:
                 return False
             if slot.pilot and slot.slot_class != QPSK:
                 return False
-        return self.anchor_half_width <= 63 and self.search_half_width <= 31 and 8 <= self.slip_depth <= 64
+        return self.anchor_half_width <= 31 and self.search_half_width <= 31 and 8 <= self.slip_depth <= 64
 
     def registers(self):
         values = {
