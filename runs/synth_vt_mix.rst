@@ -50,9 +50,29 @@ on the unshared part of the tree took about 37 ps, more than the 24 ps that the 
 Four test phases
 ----------------
 
-The RTL then moved to ``TEST_PHASES = 4`` with a shorter anchor window. The same flow gave 91,890 synthesized
-cells (16.8% SLVT) on a core of 218.3 x 109.4 um, and timing met through the clock tree. The figures are in
-``runs.csv``.
+The RTL then moved to ``TEST_PHASES = 4`` with a shorter anchor window. At commit 429e468 (with an edit of the
+anchor estimator that was not yet committed) synthesis gave 87,333 cells, 12.8% SLVT, on a core of 213.8 x
+106.9 um, and the flow ran to GDS.
+
+=============  ========  ========  ==========  ========  ======  =========
+stage          WNS (ps)  TNS (ps)  hold FF     cells     SLVT    DRC
+=============  ========  ========  ==========  ========  ======  =========
+placement      +17.8     0         -5.7        97,744    23.8%
+clock tree     +9.7      0         +0.8
+global route   +6.4      0         +5.2
+routed         +6.1      0         +5.0        101,200   24.7%   0
+=============  ========  ========  ==========  ========  ======  =========
+
+The routed figures come from the router's own extraction, read back through a SPEF at both corners. Before
+that, the stage read extracted parasitics that never reached timing, and the report showed a hold miss of
+31.7 ps into the register files that the wires do not have.
+
+An earlier route of the same floorplan left 420 markers, all on M4 at the pin edge of the one register file
+whose pins lay under an M5 track (``tools/logs/route_pin_access.txt``). The floorplan now shifts every macro
+by less than one M5 pitch so that its pins fall between tracks, and the route came out clean.
+
+The early sign-off run on the placed DEF passed lock, placement, exceptions, constrained and sdc in 6 minutes
+on 8 cores.
 
 Not checked here: hold at FF after routing, the shift mode, and anything that sign-off extracts itself.
 The register files have a typical view only, so every figure that rests on them is an estimate.
