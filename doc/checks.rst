@@ -1,0 +1,164 @@
+Project checks
+==============
+
+The sign-off command judges timing, the layout, the power grid and the testbench on every netlist. The Vt mix, the
+reset from an unknown state, the scan chains, the idle power and the clock figures of the README lie outside it, so
+we check them with short scripts of our own. Each one reads what the flow has
+built, writes its figures to a results file in ``build/checks/`` and exits with 0 when every figure is within its
+limit, 1 when one is not, and 2 when it cannot run. A missing file, a line it cannot parse, a simulation that stops
+without its verdict or an unknown value where a known one is expected always gives 2, never a pass.
+
+A results file is tab-separated, with one row for each figure:
+
+==========  =====================================================================
+column      content
+==========  =====================================================================
+key         name of the figure, without a colon (for example ``vt_slvt_pct``)
+figure      the measured value, or ``-`` when the check could not run
+limit       the specification's limit, or ``-`` for a figure that is only measured
+result      ``pass``, ``fail``, ``error``, ``measured`` or ``not judged``
+==========  =====================================================================
+
+A miss is listed in signoff/pending under its key. The simulations and the timer work on copies of their input
+files in ``build/checks/NAME/``, because the flow may write the same files again while a check runs.
+
+Checks
+------
+
+==================  ==========================================  =================================  ==============
+check               reads                                       limit                              results file
+==================  ==========================================  =================================  ==============
+Vt mix              a netlist                                   SLVT at most 28% of cells, RVT at  vt_mix.tsv
+                                                                least 35% after Vt recovery
+reset               RTL or a netlist                            no unknown control output          reset_x_rtl.tsv,
+                                                                                                   reset_x_netlist.tsv
+scan shift          stitched layout or netlist, chain report    16 chains, within 10%, full scan   scan_shift.tsv
+idle power          layout or netlist, workload case            idle at most 15% of full load      idle_power.tsv
+layout measures     layout with a clock tree                    port registers within 30 ps        layout_measures.tsv
+==================  ==========================================  =================================  ==============
+
+Vt mix
+~~~~~~
+
+``scripts/vt_mix.py NETLIST [--recovered]`` counts the instances of a structural netlist by the threshold voltage
+in the cell name (``_R``, ``_L``, ``_SL`` and ``_SRAM``). Tap, fill and decap cells and the register file macros are
+left out. Hierarchical netlists are counted through their modules. Any other master, or a statement that is not a
+declaration, an assignment or an instance, stops the check. SLVT is always held to 28% of the cells. With
+``--recovered`` the RVT floor of 35% is judged as well, which applies to the database after the Vt recovery ECO.
+
+Reset
+~~~~~
+
+``scripts/reset_x.py [--netlist NETLIST]`` runs ``tb/reset_x_tb.sv`` in four-state simulation, on the RTL by default.
+Every register, gate latch and memory word starts unknown. rst_n is held low for exactly 8 rising edges with the
+clock running, eq_valid and cfg_in_valid low, cfg_out_ready high and scan_en low. The reset under check is applied
+from three starts:
+
+- ``x``: at power-up, after 20 edges with rst_n high
+- ``closed``: after a first reset and 600 idle edges, so that every unit gate has closed
+- ``open``: after a first reset and 300 edges of valid rows, so that every unit gate is open when rst_n falls
+
+With edge 1 the first that samples rst_n low and t_r the first that samples it high, the bench requires:
+
+- cfg_in_ready low after edges 3 to t_r + 2, and known after that
+- dm_valid, dm_sync and cfg_out_valid known from edge 5 on, cfg_out_valid low throughout
+- dm_sync, dm_data, dm_class and dm_pilot zero whenever dm_valid is low, from edge 5 on
+- no valid row before the traffic that follows the reset has had time to come out
+
+150 valid rows are then sent from t_r + 40, and every one of them must come out within the 400 edges after t_r, so
+that the window has seen dm_valid rise and fall. A netlist runs with the kit's cell models at zero delay and with
+the project's macro models (``rtl/models``).
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift.py --def LAYOUT --report build/flow/reports/scan_chains.txt`` writes the netlist of a stitched
+layout, or takes ``--netlist`` directly, and traces each chain from scan_in[i] through scan inputs, buffers and
+inverters to scan_out[i]. A fork, a loop or a chain that does not reach its scan output stops the check. It then
+judges:
+
+- every scan flop on exactly one chain, and no flop without scan
+- the longest chain at most 10% longer than the shortest
+- each chain equal, flop by flop, to the flow's chain report, and each synchronizer's second stage right behind its
+  first
+
+Finally ``tb/scan_shift_tb.sv`` holds scan_en high and shifts a random pattern, headed by the chain's own number,
+into all 16 chains at once. After edge k, scan_out[i] must equal the bit shifted in at edge k - N + 1, where N is the
+length of the chain, inverted when the traced path holds an odd number of inversions. Every ASAP7 scan flop has only
+an inverted output, so the parity of N usually decides. Each chain is compared for 256 edges beyond its length.
+
+Idle power
+~~~~~~~~~~
+
+``scripts/idle_power.py --def LAYOUT`` measures the standard-cell power of the workload case at the typical corner:
+
+1. The netlist of the layout runs the workload case of the main testbench in a wrapper that dumps the nets of the
+   design. The bench itself writes no files.
+2. The run prints the load window (load_start_ns to load_end_ns) and the idle window (idle_start_ns to
+   idle_end_ns). For each window the script counts every net's toggles and its time at 1, 0 and unknown, and writes a
+   SAIF with every pin of every instance.
+3. The timer reads the TT libraries, the layout and the functional constraints, and reports power in each window.
+   Parasitics are extracted from a routed layout and estimated from a placed one, and the output says which. A
+   netlist alone is given pin loads only.
+4. Standard-cell power is the total less the macros. The check fails above 15% idle over load. It cannot run when
+   the bench fails on the netlist, since the activity is then not the workload's, or when fewer than 95% of the
+   pins have activity.
+
+Glitches are not counted, since the nets change at zero delay.
+
+Layout measures
+~~~~~~~~~~~~~~~
+
+``scripts/layout_measures.py LAYOUT`` reads a layout with its clock tree at SS, TT and FF and gives the figures for
+the README's table. Parasitics are extracted from a routed layout and estimated otherwise.
+
+- utilization: standard cells, taps and macros over the core, and standard cells and taps over the core outside
+  the macros
+- insertion delay at every flop's clock pin (midway between early and late arrival at the rising edge), with its
+  minimum, mean and maximum
+- setup and hold skew as the timer reports them
+- for the flops on paths from the west inputs, to the east outputs and from and to the configuration channel, the
+  largest distance of the clock arrival from the mean over all flops, which must be within 30 ps at every corner
+
+Macros and clock gates are not counted as sinks.
+
+Simulation notes
+----------------
+
+The kit models RVT cells only. The scripts write a copy of the models in ``build/checks/cells/`` with every
+threshold voltage flavour, and give each flop and latch a clock-to-output delay of 10 ps. Without it, a flop behind
+a clock gate or a tree buffer, which sees its clock a delta cycle later than its neighbours, could take the data of
+the same edge. Combinational cells stay at zero delay.
+
+Bad inputs
+----------
+
+``tests/cases/checks/`` holds the inputs on which each check is seen to fail. The scan netlists and reports are
+written by ``gen_scan_cases.py`` in the same folder.
+
+=================================  ===============  ==============================================================
+input                              check            outcome
+=================================  ===============  ==============================================================
+vt_slvt_over.v                     Vt mix           fails, SLVT 50%
+vt_rvt_under.v                     Vt mix           passes, fails with ``--recovered`` (RVT 25%)
+vt_unparsed.v                      Vt mix           cannot run, an ``always`` block
+vt_unknown_cell.v                  Vt mix           cannot run, a cell of no known flavour
+reset_x_lost_reset.sv              reset            fails, cfg_out_valid unknown from edge 5
+reset_x_dirty_data.sv              reset            fails, dm_data unknown while dm_valid is low
+reset_x_late_ready.sv              reset            fails, cfg_in_ready high after edge 3
+scan_good.v                        scan shift       passes
+scan_unbalanced.v                  scan shift       fails, chain lengths 3 and 4 (33%)
+scan_enable_tied.v                 scan shift       fails in simulation, one flop with its scan enable tied low
+scan_left_out.v                    scan shift       fails, one scan flop on no chain
+scan_fork.v                        scan shift       cannot run, chain 7 forks
+scan_report_wrong_order.txt        scan shift       fails against scan_good.v, two flops swapped
+scan_report_synchronizer_last.txt  scan shift       fails against scan_good.v, a first stage ends a chain
+idle_busy/                         idle power       fails, the idle window lies inside the load window (100%)
+layout_skewed.v                    layout measures  fails, the west input register is 161 ps from the mean at SS
+=================================  ===============  ==============================================================
+
+``gen_idle_busy.py`` writes ``idle_busy/``: the workload case with its idle window moved to the middle of the load
+window, and its other files linked to the workload's. It must be run again whenever the workload case is written
+again. The case runs as ``+test=checks/idle_busy`` (``--test checks/idle_busy``). ``layout_skewed.tcl`` places
+``layout_skewed.v`` in one row and writes its DEF, with the flow's settings in FLOW_SETTINGS and the output file in
+LAYOUT_DEF.
