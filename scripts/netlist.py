@@ -26,6 +26,7 @@ class Instance:
 @dataclass
 class Module:
     name: str
+    ports: list = field(default_factory=list)
     instances: list = field(default_factory=list)
     assigns: list = field(default_factory=list)
 
@@ -85,6 +86,19 @@ def parse(path):
             continue
         if current is None:
             raise NetlistError(f"{path}:{line}: statement outside a module: {body[:60]}")
+        if first in ("input", "output", "inout"):
+            declaration = re.match(rf"^\w+\s+(?:wire\s+|logic\s+)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?(.+)$", body, re.S)
+            if not declaration:
+                raise NetlistError(f"{path}:{line}: unparsed declaration: {body[:80]}")
+            for name in declaration.group(3).split(","):
+                name = name.strip().lstrip("\\")
+                if declaration.group(1) is None:
+                    current.ports.append(name)
+                else:
+                    msb, lsb = int(declaration.group(1)), int(declaration.group(2))
+                    step = -1 if msb >= lsb else 1
+                    current.ports.extend(f"{name}[{index}]" for index in range(msb, lsb + step, step))
+            continue
         if first in DECLARATIONS:
             continue
         if first == "assign":
