@@ -59,19 +59,34 @@ proc driver_distance {net x y} {
   return 1e12
 }
 
+# A macro clock pin loads 25 fF, so each register file gets a buffer of its own at its pin edge, fed from
+# the nearest leaf net of its clock.
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set macro_drivers {}
 foreach pair $macro_clock_pins {
   lassign $pair iterm root
   set inst [$iterm getInst]
-  set box [$inst getBBox]
-  set x [$box xMin]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set leaves [leaf_nets $root]
-  if {![llength $leaves]} {
-    set leaves [list $root]
+  if {![dict exists $macro_drivers $inst]} {
+    lassign [$iterm getAvgXY] found x y
+    set leaves [leaf_nets $root]
+    if {![llength $leaves]} {
+      set leaves [list $root]
+    }
+    set nearest [lindex [lsort -real -index 1 [lmap net $leaves { list $net [driver_distance $net $x $y] }]] 0 0]
+    set name [$inst getName]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $nearest
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set macro_drivers $inst $net
   }
-  set nearest [lindex [lsort -real -index 1 [lmap net $leaves { list $net [driver_distance $net $x $y] }]] 0 0]
-  $iterm connect $nearest
+  $iterm connect [dict get $macro_drivers $inst]
 }
+connect_supplies
+detailed_placement
 
 set_propagated_clock [all_clocks]
 set clock_tree_built 1

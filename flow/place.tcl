@@ -2,14 +2,15 @@ source [file dirname [info script]]/common.tcl
 
 open_stage 4_scan
 
-# PORT BUFFERS
-buffer_ports -inputs -outputs
-
 # FIRST PLACEMENT
 global_placement -density $place_density
 
 # SCAN CHAINS
 source [file dirname [info script]]/scan_stitch.tcl
+
+# PORT BUFFERS
+# Buffered after stitching, so that the scan ports, which only now reach their chains, get theirs too.
+buffer_ports -inputs -outputs
 
 # TIMING-DRIVEN PLACEMENT
 # The fanout limit of the flow, not of sign-off, also turns the scan enable into a buffer tree.
