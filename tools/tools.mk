@@ -1,9 +1,9 @@
 # SYNTHESIS
 SYNTH_EFFORT ?= medium
 SYNTH_LEAK_PRICE ?= 0.1
-synthesize = FLOW_SETTINGS=flow/settings.tcl SYNTH_DIR=$(1) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
-	|| { tail -20 $(1)/synth.log; exit 1; }
+SYNTH_OPTIONS = SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE)
+synthesize = FLOW_SETTINGS=flow/settings.tcl SYNTH_DIR=$(1) $(SYNTH_OPTIONS) \
+	gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 
 # PLACE AND ROUTE
 HOOK_DIR := tools/hooks
