@@ -32,7 +32,7 @@ flow: finish
 $(BUILD_DIR)/1_synth.sum: $(RTL_FILES) FORCE
 	@mkdir -p $(BUILD_DIR)/synth
 	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl tools/tools.mk "flow/settings.tcl:PLATFORM+CELL CHOICE" $(SDC_FILE) \
-	  TEST_PHASES=$(TEST_PHASES) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE)
+	  TEST_PHASES=$(TEST_PHASES) $(SYNTH_OPTIONS)
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.sum
 	@test -n "$(RTL_FILES)" || { echo "no RTL in $(RTL_DIR)"; exit 1; }
@@ -79,6 +79,7 @@ picture:
 	  $(BUILD_DIR)/$(DESIGN).png
 
 clean-flow:
-	rm -rf $(BUILD_DIR)/*.sum $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	rm -rf $(BUILD_DIR)/*.sum $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.spef $(BUILD_DIR)/*.gds \
+	  $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 
 FORCE:
