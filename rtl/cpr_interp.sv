@@ -18,20 +18,6 @@ module cpr_interp (
   localparam int LANES = 8;
   localparam int VALID = 186;
 
-  // rot() of one component: rhaz(x, 9), then sat10.
-  function automatic logic [9:0] round_saturate(input logic signed [20:0] x);
-    logic signed [21:0] biased;
-    logic signed [12:0] rounded;
-    biased  = 22'(x) + (x[20] ? 22'sd255 : 22'sd256);
-    rounded = 13'(biased >>> 9);
-    if (rounded > 13'sd511)
-      round_saturate = 10'h1FF;
-    else if (rounded < -13'sd512)
-      round_saturate = 10'h200;
-    else
-      round_saturate = rounded[9:0];
-  endfunction
-
   logic       interp_clk;
   logic       gate_enable;
   logic [5:0] valids;
@@ -117,12 +103,29 @@ module cpr_interp (
   end
 
   // STAGE 4: COEFFICIENTS
-  // Quadrant q takes (cos, sin) as (A, B), (-B, A), (-A, -B), (B, -A) with A = S[256 - i] and B = S[i].
+  // The rotation takes three products. With A = S[256 - i] and B = S[i]:
+  //   real = K1 E + K2 Q and imag = K1 E + K3 I
+  // where E is +-(I + Q), K1 is A or B, and K2 and K3 are sums +-A +-B, chosen by the quadrant:
+  //   q  K1  E         K2       K3
+  //   0  A   I + Q     B - A    -A - B
+  //   1  B   -(I + Q)  A + B    B - A
+  //   2  A   -(I + Q)  A - B    A + B
+  //   3  B   I + Q     -A - B   A - B
+  // The products are exact, so the sums equal I cos + Q sin and Q cos - I sin bit for bit.
   logic [191:0]       row_4;
-  logic signed [10:0] cosine_4 [LANES];
-  logic signed [10:0] sine_4   [LANES];
-  logic [9:0]         table_a  [LANES];
-  logic [9:0]         table_b  [LANES];
+  logic [9:0]         size_4    [LANES];   // K1
+  logic signed [11:0] common_4  [LANES];   // E
+  logic signed [10:0] across_4  [LANES];   // K2
+  logic signed [10:0] down_4    [LANES];   // K3
+  logic [9:0]         table_a   [LANES];
+  logic [9:0]         table_b   [LANES];
+
+  // +-a +-b as one sum: a negated term is inverted and its one is added
+  function automatic logic signed [10:0] signed_sum(input logic [9:0] a, input logic a_negative,
+                                                    input logic [9:0] b, input logic b_negative);
+    signed_sum = ({1'b0, a} ^ {11{a_negative}}) + ({1'b0, b} ^ {11{b_negative}}) + {10'd0, a_negative}
+               + {10'd0, b_negative};
+  endfunction
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_table
     cpr_sine_table u_table_a (
@@ -138,24 +141,27 @@ module cpr_interp (
 
   always_ff @(posedge interp_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [9:0] cos_size;
-      logic [9:0] sin_size;
-      logic [1:0] quadrant;
+      logic [1:0]         quadrant;
+      logic               flip;                 // quadrants 1 and 2
+      logic signed [11:0] i_in;
+      logic signed [11:0] q_in;
       quadrant = coarse_3[lane][9:8];
-      cos_size = quadrant[0] ? table_b[lane] : table_a[lane];
-      sin_size = quadrant[0] ? table_a[lane] : table_b[lane];
-      cosine_4[lane] <= (quadrant[1] ^ quadrant[0]) ? -11'(cos_size) : 11'(cos_size);
-      sine_4[lane]   <= quadrant[1] ? -11'(sin_size) : 11'(sin_size);
+      flip     = quadrant[1] ^ quadrant[0];
+      i_in     = 12'($signed(row_3[23*lane +: 10] ^ {10{flip}}));
+      q_in     = 12'($signed(row_3[23*lane+10 +: 10] ^ {10{flip}}));
+      size_4[lane]   <= quadrant[0] ? table_b[lane] : table_a[lane];
+      common_4[lane] <= i_in + q_in + {10'd0, flip, 1'b0};
+      across_4[lane] <= signed_sum(table_a[lane], ~flip, table_b[lane], quadrant[1]);
+      down_4[lane]   <= signed_sum(table_a[lane], ~quadrant[1], table_b[lane], ~flip);
     end
     row_4 <= row_3;
   end
 
   // STAGE 5: PRODUCTS
   logic [191:0]       row_5;
-  logic signed [20:0] i_cos_5 [LANES];
-  logic signed [20:0] q_sin_5 [LANES];
-  logic signed [20:0] q_cos_5 [LANES];
-  logic signed [20:0] i_sin_5 [LANES];
+  logic signed [20:0] common_5 [LANES];   // K1 E
+  logic signed [20:0] real_5   [LANES];   // K2 Q
+  logic signed [20:0] imag_5   [LANES];   // K3 I
 
   always_ff @(posedge interp_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -163,24 +169,37 @@ module cpr_interp (
       logic signed [9:0] q_in;
       i_in = row_4[23*lane +: 10];
       q_in = row_4[23*lane+10 +: 10];
-      i_cos_5[lane] <= 21'(i_in) * 21'(cosine_4[lane]);
-      q_sin_5[lane] <= 21'(q_in) * 21'(sine_4[lane]);
-      q_cos_5[lane] <= 21'(q_in) * 21'(cosine_4[lane]);
-      i_sin_5[lane] <= 21'(i_in) * 21'(sine_4[lane]);
+      common_5[lane] <= 21'(common_4[lane]) * 21'({1'b0, size_4[lane]});
+      real_5[lane]   <= 21'(q_in) * 21'(across_4[lane]);
+      imag_5[lane]   <= 21'(i_in) * 21'(down_4[lane]);
     end
     row_5 <= row_4;
   end
 
   // STAGE 6: COARSE REGISTER
+  // rhaz(x, 9) is (x + 256) >>> 9, less one where x is negative and x + 256 is a multiple of 512.
   logic         coarse_valid;
   logic [183:0] coarse_lanes;
   logic [1:0]   coarse_tag;
   logic [4:0]   coarse_flags;
 
+  function automatic logic [9:0] round_saturate(input logic signed [21:0] biased);
+    logic signed [12:0] rounded;
+    logic               lower;
+    rounded = 13'(biased >>> 9);
+    lower   = (biased[8:0] == 9'd0) & (rounded[12] | (rounded == 13'sd0));
+    if (rounded > 13'sd511)
+      round_saturate = 10'h1FF;
+    else if (rounded < -13'sd512 || (rounded == -13'sd512 && lower))
+      round_saturate = 10'h200;
+    else
+      round_saturate = rounded[9:0] - 10'(lower);
+  endfunction
+
   always_ff @(posedge interp_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      coarse_lanes[23*lane +: 10]    <= round_saturate(i_cos_5[lane] + q_sin_5[lane]);
-      coarse_lanes[23*lane+10 +: 10] <= round_saturate(q_cos_5[lane] - i_sin_5[lane]);
+      coarse_lanes[23*lane +: 10]    <= round_saturate(22'(common_5[lane]) + 22'(real_5[lane]) + 22'sd256);
+      coarse_lanes[23*lane+10 +: 10] <= round_saturate(22'(common_5[lane]) + 22'(imag_5[lane]) + 22'sd256);
       coarse_lanes[23*lane+20 +: 3]  <= row_5[23*lane+20 +: 3];
     end
     coarse_tag   <= row_5[185:184];
