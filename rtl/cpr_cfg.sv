@@ -269,7 +269,13 @@ module cpr_cfg (
           shadow_set[16:12] <= data[12:8];
         end
         6'h02: shadow_set[23:17] <= data[6:0];
-        default: shadow_set[24 + 5*address[4:0] +: 5] <= data[4:0];
+        default: begin
+          // One compare per slot, because a part-select at a variable offset on the left of an assignment
+          // is written back by the mutation tools as a shift that the simulator reads out of range.
+          for (int slot = 0; slot < 32; slot++)
+            if (address[4:0] == 5'(slot))
+              shadow_set[24 + 5*slot +: 5] <= data[4:0];
+        end
       endcase
     end
   end
