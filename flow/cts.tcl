@@ -3,24 +3,6 @@ source [file dirname [info script]]/common.tcl
 open_stage 5_place
 set block [ord::get_db_block]
 
-# MACRO CLOCK PINS
-# The tree builder would give the register files a tree of their own, clocked well before their flops.
-# Their clock pins are taken off for the build and then hung on the nearest leaf of the register tree
-# of the same clock.
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![sta::is_clock [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]} continue
-    lappend macro_clock_pins [list $iterm $net]
-    $iterm disconnect
-  }
-}
-
-# CLOCK TREE
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size
-
 # Leaf nets of the tree below a net: those that reach register clock pins.
 proc leaf_nets {root} {
   set leaves {}
@@ -59,6 +41,24 @@ proc driver_distance {net x y} {
   return 1e12
 }
 
+# MACRO CLOCK PINS
+# The tree builder would give the register files a tree of their own, clocked well before their flops.
+# Their clock pins are taken off for the build and fed afterwards from the register tree of the same clock.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![sta::is_clock [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]} continue
+    lappend macro_clock_pins [list $iterm $net]
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size
+
+# MACRO CLOCK BUFFERS
 # A macro clock pin loads 25 fF, so each register file gets a buffer of its own at its pin edge, fed from
 # the nearest leaf net of its clock.
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
