@@ -83,3 +83,55 @@ clean-flow:
 	  $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 
 FORCE:
+
+# TESTS
+# The CI target runs the model's tests, sign-off's function checks on the RTL, the flow at full size to the
+# routed and filled layout, the early and layout checks of sign-off on it, the project's own fast checks and the
+# equivalence proof of the final netlist. Each step fails the target on a failure that signoff/pending does
+# not list.
+SIGNOFF := signoff run signoff/$(DESIGN).toml
+SIGNOFF_JOBS ?= 8
+CHECKS_DIR := build/checks
+FINAL_DEF := $(BUILD_DIR)/9_final.def
+FINAL_NETLIST := $(BUILD_DIR)/9_final.v
+
+.PHONY: test model-test function-check cases layout-check fast-checks checks ci signoff
+
+-include tools/equiv.mk
+
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+function-check:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN).function
+
+test: model-test function-check
+
+layout-check: $(BUILD_DIR)/$(DESIGN).gds
+	$(SIGNOFF) --only placement,macros,grid,routing,antenna,slack,sdc,constrained,exceptions -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/$(DESIGN).layout
+
+fast-checks: $(BUILD_DIR)/$(DESIGN).gds
+	$(PYTHON) scripts/vt_mix.py $(FINAL_NETLIST)
+	$(PYTHON) scripts/reset_x.py
+	$(PYTHON) scripts/reset_x.py --netlist $(FINAL_NETLIST)
+	$(PYTHON) scripts/scan_shift.py --def $(FINAL_DEF) --report $(BUILD_DIR)/reports/scan_chains.txt
+
+checks: fast-checks
+	$(PYTHON) scripts/idle_power.py --def $(FINAL_DEF)
+	$(PYTHON) scripts/layout_measures.py $(FINAL_DEF)
+
+ci: test
+	$(MAKE) flow
+	$(MAKE) early floorplan-check layout-check fast-checks
+	$(MAKE) equiv
+
+# The whole sign-off from a clean build: every stage again, the command's full run and the project's checks.
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) flow
+	$(SIGNOFF) -j $(SIGNOFF_JOBS)
+	$(MAKE) checks equiv

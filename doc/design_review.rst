@@ -51,7 +51,7 @@ Plan review
        unknown.
      - high
      - The synchronized reset is ORed into every gate enable. The minimum reset length counts the gate's latch.
-     - bench run ``gated_reset``; four-state reset simulation (not written yet)
+     - bench run ``gated_reset``; four-state reset simulation of the RTL and the routed netlist from closed and open gates (Project checks)
    * - R7
      - After a gap longer than a line's depth, rows written before the gap left again with dm_valid high.
      - high
