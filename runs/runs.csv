@@ -4,3 +4,4 @@ t8_bans,2026-12-23,5edda80,clock tree,-17.62,-2627.8,0.75,1,,22807,142784
 t4_pin_access,2026-12-23,3b90c44+,detailed route,-1.40,-3.8,5.01,1,420,16922,102301
 t4_routed,2026-12-23,429e468+,GDS,6.09,0,5.03,2,0,16648,101200
 t4_macro_buffers,2026-12-24,08ea3ef+,GDS,3.63,0,5.11,5,0,16420,99486
+t4_margins,2026-12-24,08ea3ef+,GDS,10.74,0,11.80,1,0,16510,100834

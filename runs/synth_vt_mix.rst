@@ -83,5 +83,22 @@ the ports after stitching. The next run (08ea3ef, 87,259 synthesized cells, 19.9
 clean at +3.6 ps and +5.1 ps of hold at FF, and passed sign-off's slack and electrical checks in both modes at
 every corner.
 
+Margins
+-------
+
+Sign-off read that layout with 7.5 ps of setup slack and only 0.2 ps of hold, on the input registers
+(``eq_data[0]`` to ``in_data[0]``, minimum input delay 0 against the mean arrival). The flow had aimed at
+5 ps of hold. With a hold margin of 10 ps alone the next run (88,232 cells) missed setup after routing by
+2.95 ps on ``u_search.error_q[0][3][4]``, and with a setup margin of 5 ps added it routed clean at +10.7 ps of
+setup and +11.8 ps of hold at FF.
+
+=================================  ==========  ========  ========  =========
+margins (setup, hold)              cells       WNS (ps)  TNS (ps)  hold FF
+=================================  ==========  ========  ========  =========
+0 ps, 5 ps                         87,259      +3.6      0         +5.1
+0 ps, 10 ps                        88,232      -2.95     -10.4     +10.4
+5 ps, 10 ps                        88,232      +10.7     0         +11.8
+=================================  ==========  ========  ========  =========
+
 Not checked here: hold at FF after routing, the shift mode, and anything that sign-off extracts itself.
 The register files have a typical view only, so every figure that rests on them is an estimate.
