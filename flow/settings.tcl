@@ -90,7 +90,7 @@ set async_inputs {rst_n}
 # PLACEMENT
 set place_density 0.78
 set max_fanout 32
-set setup_margin 0
+set setup_margin 5                   ;# routing and extraction take back a few ps
 set hold_margin 10                  ;# sign-off reads hold about 5 ps below the flow
 
 # CLOCK TREE
