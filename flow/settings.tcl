@@ -91,7 +91,7 @@ set async_inputs {rst_n}
 set place_density 0.78
 set max_fanout 32
 set setup_margin 5                   ;# routing and extraction take back a few ps
-set hold_margin 10                  ;# sign-off reads hold about 5 ps below the flow
+set hold_margin 10                   ;# sign-off reads hold about 5 ps below the flow
 
 # CLOCK TREE
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
