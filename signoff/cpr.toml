@@ -82,11 +82,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the pin and enters the two-flop synchronizer of cpr_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchronizer flops take their scan inputs, so rst_n reaches no register"
 
 # SCAN
 [[inserted]]
