@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import functools
 import math
 import random
 import re
@@ -10,12 +11,15 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 sys.path.insert(0, str(ROOT / "model"))
 
+import cpr_model  # noqa: E402
 import run_model  # noqa: E402
 
 LANES = 8
 QPSK_LEVEL = 192
 QAM16_LEVELS = (-192, -64, 64, 192)
 QAM64_LEVELS = (-224, -160, -96, -32, 32, 96, 160, 224)
+QAM16_LIMIT = 90                    # largest error whose distance is not saturated
+QAM64_LIMIT = 45
 APPLY_CLEARANCE = 40                # rows between an apply and the next eq_sync
 
 OP_WRITE = 0
@@ -131,11 +135,42 @@ class Shadow:
         return None
 
 
+# BOUNDARY POINTS
+@functools.cache
+def boundary_points(token, test_phases):
+    """Points at zero phase whose I error at the chosen test offset is the largest that still counts, so that the
+    choice would move if that distance saturated. The outer offsets are handicapped by 0 to 60, as on-grid
+    neighbours in the window handicap them. Grouped by the offset chosen."""
+    slot_class = 1 if token == "A" else 2
+    reach = QAM16_LIMIT if token == "A" else QAM64_LIMIT
+    outer = (QAM16_LEVELS if token == "A" else QAM64_LEVELS)[0]
+    coefficients = cpr_model.test_coefficients(test_phases)
+    points = [[] for _ in coefficients]
+    for real in range(outer - reach - 12, outer - reach + 12):
+        for imag in range(-240, 241):
+            distances = []
+            at_edge = []
+            for cosine, sine in coefficients:
+                i, q = cpr_model.rot(real, imag, cosine, sine)
+                distances.append(cpr_model.distance(i, q, slot_class))
+                at_edge.append(cpr_model.nearest_error(i, slot_class) == -reach)
+            for handicap in (0, 5, 20, 60):
+                sums = [d + (handicap if k in (0, test_phases - 1) else 0) for k, d in enumerate(distances)]
+                choice = cpr_model.choose_phase(sums)
+                saturated = list(sums)
+                saturated[choice] += 255 - distances[choice]
+                if at_edge[choice] and cpr_model.choose_phase(saturated) != choice:
+                    points[choice].append(complex(real, imag))
+                    break
+    return tuple(tuple(group) for group in points if group)
+
+
 # SCENARIO
 class Case:
-    def __init__(self, name, seed, noise=8.0, phase=300.0, drift=0.02, walk=0.4, outliers=0.0):
+    def __init__(self, name, seed, noise=8.0, phase=300.0, drift=0.02, walk=0.4, outliers=0.0, edges=0.0):
         self.name = name
         self.outliers = outliers
+        self.edges = edges
         self.random = random.Random(seed)
         self.noise = noise
         self.phase = phase
@@ -245,6 +280,8 @@ class Case:
             point = complex(QPSK_LEVEL, QPSK_LEVEL) * (1j ** turns)
         elif token == "Q":
             point = complex(self.random.choice((-1, 1)) * QPSK_LEVEL, self.random.choice((-1, 1)) * QPSK_LEVEL)
+        elif token in "AB" and self.edges and self.random.random() < self.edges:
+            point = self.edge_point(token)
         elif token == "A":
             point = complex(self.random.choice(QAM16_LEVELS), self.random.choice(QAM16_LEVELS))
         else:
@@ -253,6 +290,24 @@ class Case:
         real = round(rotated.real + self.random.gauss(0.0, self.noise))
         imag = round(rotated.imag + self.random.gauss(0.0, self.noise))
         return max(-512, min(511, real)), max(-512, min(511, imag))
+
+    def edge_point(self, token):
+        """A point whose one component lies a few units either side of the largest error that still counts."""
+        if self.noise == 0.0:
+            groups = boundary_points(token, self.test_phases)
+            point = self.random.choice(self.random.choice(groups))
+            return point * self.random.choice((1, 1j, -1, -1j))
+        if token == "A":
+            levels, reach = QAM16_LEVELS, QAM16_LIMIT
+        else:
+            levels, reach = QAM64_LEVELS, QAM64_LIMIT
+        outer = levels[-1] + reach + self.random.uniform(-8.0, 8.0)
+        inner = self.random.choice(levels) + self.random.uniform(-12.0, 12.0)
+        if self.random.random() < 0.75:
+            outer = -outer
+        if self.random.random() < 0.75:
+            return complex(outer, inner)
+        return complex(inner, outer)
 
     def lane_tokens(self):
         """Pattern token of every lane, following the slot sequencer and the apply rule."""
@@ -315,6 +370,7 @@ class Case:
                     raise SystemExit(f"{self.name}: status request at {edge} too close to an activation")
 
     def write(self, test_phases):
+        self.test_phases = test_phases
         tokens, applies, activations = self.lane_tokens()
         self.check_timing(applies, activations)
         phases = self.carrier()
@@ -457,6 +513,45 @@ def config_run(case):
     case.send([header(OP_STATUS_REQUEST, tag=0x17)])
     case.run(20)
 
+    # every slot below L once with class 3 and once with a pilot on 16QAM or 64QAM, the only fault in the set
+    slots = [slot_word(token) for token in MIXED]
+    slots[0] = slot_word("Q")
+    slots[1] = slot_word("1")
+    for fault in ("class", "pilot"):
+        for slot in range(32):
+            if fault == "class":
+                bad = 3
+            else:
+                bad = 4 | (1 + slot % 2) | ((slot % 4) << 3)
+            case.send(write_packet(0x20 + slot, [bad], tag=0x60))
+            case.send(case.apply_words(tag=0x61))
+            case.run(12)
+            case.send([header(OP_STATUS_REQUEST, tag=slot)])
+            case.send(write_packet(0x20 + slot, [slots[slot]], tag=0x62))
+            case.run(4)
+        case.run(20)
+        case.run(60, sync=(10,))
+
+    # the same faults at the last slot below L and at the first slot at L
+    case.send(write_packet(0x00, [17], tag=0x63))
+    for bad in (3, 6):
+        case.send(write_packet(0x30, [bad], tag=0x64))
+        case.send(case.apply_words(tag=0x65))
+        case.run(12)
+        case.send([header(OP_STATUS_REQUEST, tag=0x66)])
+        case.send(write_packet(0x30, [slots[16]], tag=0x67))
+        case.run(4)
+    case.send(write_packet(0x00, [16], tag=0x68))
+    case.send(write_packet(0x30, [3], tag=0x69))
+    case.run(10)
+    activation = case.apply(tag=0x6A)
+    case.run(activation - case.now + 20)
+    case.send([header(OP_STATUS_REQUEST, tag=0x6B)])
+    case.run(activation - case.now + 100, sync=(activation - case.now + 30,))
+    case.send(write_packet(0x00, [32], tag=0x6C))
+    case.send(write_packet(0x30, [slots[16]], tag=0x6D))
+    case.run(10)
+
     # slots at and above L are not checked
     case.send(write_packet(0x00, [8], tag=0x18))
     case.send(write_packet(0x28, [3, 6], tag=0x19))
@@ -575,6 +670,13 @@ def slip(case):
         case.jump(first + row, lane, 1024 * turns)
     case.jump(first + 1050, 5, 1024 + 160)
     case.ramp(first + 1180, 3, 900)
+
+    # a slip just ahead of gaps around the anchor span (36) and the line depths, so the decision lands in the gap
+    for turns, gap in ((1, 35), (2, 36), (3, 37), (1, 38), (2, 12), (3, 13), (1, 15), (2, 16), (3, 23), (1, 24)):
+        case.run(60)
+        case.jump(case.now - 6, 6, 1024 * turns)
+        case.idle(gap)
+    case.run(60)
     case.idle(config.latency + 10)
 
 
@@ -588,6 +690,11 @@ def gaps(case):
     for gap in (1, 20, 50, 120):
         case.idle(gap)
         case.run(64)
+
+    # gaps of each line's depth and of the anchor window's span (2M + 20) with a row either side
+    for gap in (13, 14, 15, 11, 12, 35, 36, 37, 59, 60, 61, 62):
+        case.idle(gap)
+        case.run(40)
 
     # a gap right after a pilot row (pattern row 0)
     case.run((4 - case.valid_rows(activation) % 4) % 4 + 1)
@@ -616,15 +723,21 @@ def windows(case):
     patterns = (MIXED, MIXED, QAM16, SLIP, "QA1B")
     config = Config(patterns[0], **settings[0])
     activation = start(case, config)
-    for pattern, setting in zip(patterns[1:], settings[1:]):
+    for pattern, setting in zip(patterns[1:] + (None,), settings[1:] + (None,)):
         case.run(activation - case.now)
         case.run(config.latency + 60, sync=(0,))
+
+        # The anchor span 2M + 20 is tightest at small M, so gaps are swept across it there.
+        if config.anchor <= 1:
+            for gap in range(2 * config.anchor + 12, 2 * config.anchor + 23):
+                case.idle(gap)
+                case.run(24)
+        if pattern is None:
+            break
         config = Config(pattern, **setting)
         case.send(config.words())
         case.run(30)
         activation = case.apply()
-    case.run(activation - case.now)
-    case.run(config.latency + 60, sync=(0,))
     case.idle(config.latency + 10)
 
 
@@ -660,6 +773,11 @@ def qam64(case):
     activation = start(case, config)
     case.run(activation - case.now)
     case.run(500, sync=(0, 300))
+
+    # gaps around the slip line (33), the anchor line (47) and the anchor span (82)
+    for gap in (31, 32, 33, 34, 46, 47, 48, 80, 81, 82, 83, 84):
+        case.idle(gap)
+        case.run(50)
     case.idle(config.latency + 10)
 
 
@@ -668,7 +786,15 @@ def ties(case):
     config = Config(QAM16 + "QBBBBBBB", anchor=2, search=3, slip=8)
     activation = start(case, config)
     case.run(activation - case.now)
-    case.run(200, sync=(0,))
+    case.run(1500, sync=(0,))
+
+    # an 11-slot pattern, so every lane carries 16QAM and 64QAM
+    config = Config("QAAAA1BBBBB", anchor=2, search=3, slip=8)
+    case.send(config.words())
+    case.run(30)
+    activation = case.apply()
+    case.run(activation - case.now)
+    case.run(1000, sync=(0,))
     case.idle(config.latency + 10)
 
 
@@ -705,9 +831,9 @@ RUNS = {
     "gaps": (gaps, dict(seed=6, phase=2600.0)),
     "windows": (windows, dict(seed=7, phase=3900.0)),
     "gated_reset": (gated_reset, dict(seed=8, phase=2500.0)),
-    "qam16": (qam16, dict(seed=9, phase=1200.0)),
-    "qam64": (qam64, dict(seed=10, phase=-400.0, noise=4.0, outliers=0.01)),
-    "ties": (ties, dict(seed=11, phase=0.0, drift=0.0, walk=0.0, noise=0.0, outliers=0.02)),
+    "qam16": (qam16, dict(seed=9, phase=1200.0, edges=0.03)),
+    "qam64": (qam64, dict(seed=10, phase=-400.0, noise=4.0, outliers=0.01, edges=0.03)),
+    "ties": (ties, dict(seed=11, phase=0.0, drift=0.0, walk=0.0, noise=0.0, outliers=0.02, edges=0.12)),
     "soak": (soak, dict(seed=12, phase=1800.0, outliers=0.02)),
 }
 
