@@ -100,5 +100,13 @@ margins (setup, hold)              cells       WNS (ps)  TNS (ps)  hold FF
 5 ps, 10 ps                        88,232      +10.7     0         +11.8
 =================================  ==========  ========  ========  =========
 
-Not checked here: hold at FF after routing, the shift mode, and anything that sign-off extracts itself.
+Sign-off's placement, grid, macros, routing, slack, clocks and electrical checks then passed on that layout in
+33 minutes on 8 cores, with 12.5 ps of setup and 10.3 ps of hold slack over both modes and all corners.
+
+::
+
+    PASS  clocks       10 of 10 items passed, 1970 s
+    figures: die_area_um2=24483 core_area_um2=23072 cell_area_um2=14197 ... setup_slack_ns=0.012519 hold_slack_ns=0.01026
+
+Not run yet: DRC, LVS, power, IR drop, equivalence and the gate-level benches.
 The register files have a typical view only, so every figure that rests on them is an estimate.
