@@ -97,7 +97,7 @@ FINAL_NETLIST := $(BUILD_DIR)/9_final.v
 
 .PHONY: test model-test function-check cases layout-check fast-checks checks ci signoff
 
--include tools/equiv.mk
+include tools/equiv.mk
 
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
