@@ -317,3 +317,9 @@ The testbench compares every output in every cycle with the reference model, inc
 rows. It measures the throughput and the latency at the deepest setting in its workload run, which prints
 `FIGURE symbols_per_cycle` and `FIGURE latency_cycles`. The model's own unit tests cover the anchor at fixed carrier
 phases and slips of one, two and three quadrants.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 08ea3ef, after the first routed runs and the whole sign-off run called for no more RTL
+changes. Later changes to ``rtl/`` each give their reason from a report, a review or a failing test.
