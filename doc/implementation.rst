@@ -40,15 +40,15 @@ Power grid
 
 Signals use M1 to M7, and M8 and M9 carry only power. The grid has:
 
-============  =======  ========  =========  ===========================================
-layer         width    pitch     direction  role
-============  =======  ========  =========  ===========================================
-M1, M2        rails    0.54 um   horizontal followpin rails of the rows
-M5            0.12 um  10.8 um   vertical   straps down to the rails
+============  =======  ========  ==========  ===========================================
+layer         width    pitch     direction   role
+============  =======  ========  ==========  ===========================================
+M1, M2        rails    0.54 um   horizontal  followpin rails of the rows
+M5            0.12 um  10.8 um   vertical    straps down to the rails
 M6            0.288    10.8 um   horizontal
 M7            0.544    21.6 um   vertical
-M8, M9        1.6 um   21.6 um   both       the block's supply pins, continuing the chip's grid
-============  =======  ========  =========  ===========================================
+M8, M9        1.6 um   21.6 um   both        the block's supply pins, continuing the chip's grid
+============  =======  ========  ==========  ===========================================
 
 Each macro has its own grid: M5 straps every 2.16 um over its M4 supply stripes, M6 every 4.32 um and M7 every
 4 um, joined to M8 and M9. A macro draws 2.5 mW, about 3.6 mA at 0.7 V, on 234 or 281 um2. Fed over one M5 strap
@@ -56,7 +56,7 @@ from its north end, that current would drop about ten times the 17.5 mV (2.5% of
 so the current is spread over four M5 straps per macro and reaches M9 within a few microns. The vias between M6 and
 M7 use a cut pitch of 0.34 um and those between M8 and M9 one of 0.114 um, which keep the deck's spacing.
 
-The workload's standard cells draw about 69 mW at the typical corner (the idle power check in ``runs/``), and the
+The workload's standard cells draw about 69 mW at the typical corner (the idle power check, ``doc/checks.rst``), and the
 nine macros add 22.5 mW, so the block takes about 130 mA per rail. Spread over the ten M9 straps, that is about
 13 mA a strap. The static drop is measured by the sign-off ir check with those figures, and the result stands in
 the README's table.
