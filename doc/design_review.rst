@@ -73,12 +73,12 @@ Plan review
      - Paths between gated subtrees lose about 24 ps to derate on the unshared clock path.
      - medium
      - Every stage is planned to 630 ps.
-     - post-tree timing at SS (no clock tree run yet)
+     - post-tree timing at SS in the run records; whole sign-off slack
    * - R11
      - A macro's 3.57 mA fed over one M5 strap drops about ten times the limit.
      - medium
      - A grid of M5 and M6 straps over each macro, joined to M8 and M9.
-     - sign-off ir check (not run yet)
+     - sign-off ir check: 3.57% against 2.5%, still open (first whole sign-off run)
    * - R12
      - A first synthesis of 120,000 cells passes the locked size but cannot be signed off as one level here.
      - medium
