@@ -59,3 +59,9 @@ min = 8
 [[goal]]
 figure = "bench_latency_cycles"
 max = 330
+
+# OUTLINE
+# 2:1 at 62% starting utilization of the synthesized cells and the nine macros, fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 24500
