@@ -257,6 +257,21 @@ M is limited to 31, which keeps the window's row sums in a 63-entry buffer of fl
 (see the runs). A window of 63 rows holds 504 symbols, far more QPSK anchors than the phase noise at 90 GBd lets
 one average usefully, and the anchor line then uses at most 47 of its 128 entries.
 
+The register files are deeper than the lines need, and chip integration can count on the spare depth. The write
+address of each line steps through every entry, but only the last D words are ever read back:
+
+=============  ========  ==============  =====================================================
+line           entries   words in use    reason
+=============  ========  ==============  =====================================================
+anchor line    128       at most 47      D_a = M + 16, and M is at most 31 (above)
+search line    64        at most 16      D_s = ceil(K / 8) + 12, and K is at most 31, so that a
+                                         window of 2K+1 distances sums exactly in 14 bits
+slip line      64        up to 64        D_p is at most 64
+=============  ========  ==============  =====================================================
+
+A 64-entry file would therefore hold the anchor line and a 16-entry file the search line, but the block keeps the
+128x64 and 64x64 register files that its requirements give.
+
 Configuration
 -------------
 
