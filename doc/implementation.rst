@@ -9,10 +9,23 @@ Size
 ----
 
 Synthesis at the slow corner gives about 88,000 cells at ``TEST_PHASES = 4`` (see the trial synthesis record in
-``runs/``). The core is sized from the synthesized cell area and the nine macros at 62% utilization and an aspect
-ratio of 2:1, with a margin of 2.16 um, which both the row height and the M4 pitch divide. The die of the routed
-run is 219.0 x 111.8 um. Taps, scan flops, timing repair and the clock tree take the utilization of cells, taps
-and macros to about 72% by the end of routing.
+``runs/``). The outline was derived once, from the netlist frozen with the RTL, and is now fixed in the settings, so
+that chip integration can plan around it and a new tool version cannot move it:
+
+=======================================  ================
+quantity                                 value
+=======================================  ================
+synthesized standard cells               12,038.6 um2
+nine register files                      2,247.2 um2
+core at 62% starting utilization         23,042 um2
+core, 2:1, rounded up to sites and rows  214.704 x 107.460 um (994 sites of 0.216 um, 398 rows of 0.27 um)
+margin on each side                      2.16 um, which both the row height and the M4 pitch divide
+die                                      219.024 x 111.780 um, 24,482.5 um2
+=======================================  ================
+
+The floorplan stage prints the starting utilization that a netlist gives in this outline (61.9% for the frozen
+netlist) and stops above 64%. Taps, scan flops, timing repair and the clock tree take the utilization of cells,
+taps and macros to about 72% by the end of routing.
 
 Floorplan
 ---------

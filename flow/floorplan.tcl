@@ -12,7 +12,8 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # CORE SIZE
-# The core holds the synthesized cells and the macros at the starting utilization, with a 2:1 outline.
+# The outline is fixed in the settings. The starting utilization of this netlist in it is printed, and a
+# netlist that no longer fits it stops the stage.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -24,16 +25,19 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts "FLOORPLAN cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2,\
+  core [format %.3f $core_width] x [format %.3f $core_height] um, starting utilization\
+  [format %.1f [expr {100 * $start_utilization}]]%"
+if {$start_utilization > $max_start_utilization} {
+  error "the netlist fills [format %.1f [expr {100 * $start_utilization}]]% of the fixed core,\
+    above [expr {100 * $max_start_utilization}]%"
+}
 foreach lib [[ord::get_db] getLibs] {
   set row_site [$lib findSite $site]
   if {$row_site ne "NULL"} break
 }
 set site_width [expr {[$row_site getWidth] / double($dbu)}]
-set core_width [expr {ceil(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect_ratio / $row_height) * $row_height}]
-puts "FLOORPLAN cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2,\
-  core [format %.3f $core_width] x [format %.3f $core_height] um"
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -49,8 +49,13 @@ set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 
 # FLOORPLAN
-set core_utilization 0.62
-set aspect_ratio 0.5                 ;# height over width
+# The outline is fixed at the figures that the frozen netlist gave: its 12,038.6 um2 of cells and the
+# 2,247.2 um2 of the nine register files at 62% starting utilization, in a 2:1 outline, rounded up to the
+# site width and the row height. The die is 219.024 x 111.780 um (24,482.5 um2). The floorplan stage prints
+# the starting utilization that a netlist gives in this outline and stops above max_start_utilization.
+set core_width 214.704               ;# 994 sites of 0.216 um
+set core_height 107.460              ;# 398 rows of 0.27 um
+set max_start_utilization 0.64
 set core_margin 2.16                 ;# row height and M4 pitch both divide it
 set row_height 0.27
 # Each line's centre as a share of the core width, and its orientation. The pins lie on the west edge in

@@ -16,7 +16,6 @@ PIN_SIDES = {
 }
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 CHAIN_BALANCE = 0.10
-STARTING_TOLERANCE = 0.01
 PLACED_UTILIZATION_MAX = 0.85
 
 
@@ -153,8 +152,13 @@ def check_utilization(check, settings, design, masters, netlist_area):
     core_width = (die[2] - die[0]) / dbu - 2 * margin
     core_height = (die[3] - die[1]) / dbu - 2 * margin
     core_area = core_width * core_height
-    check.expect(abs(core_height / core_width - float(settings["aspect_ratio"])) < 0.01,
-                 f"outline {core_width:.1f} x {core_height:.1f} um is not 2:1")
+    check.expect(abs(core_width - float(settings["core_width"])) < 1e-3
+                 and abs(core_height - float(settings["core_height"])) < 1e-3,
+                 f"core {core_width:.3f} x {core_height:.3f} um is not the fixed {settings['core_width']} x "
+                 f"{settings['core_height']} um")
+    check.expect(abs(core_height / core_width - 0.5) < 0.01, f"outline {core_width:.1f} x {core_height:.1f} um is not 2:1")
+    die_area = (die[2] - die[0]) * (die[3] - die[1]) / dbu / dbu
+    print(f"die {(die[2] - die[0]) / dbu:.3f} x {(die[3] - die[1]) / dbu:.3f} um, {die_area:.1f} um2")
     used = 0.0
     for component in design["components"].values():
         master = masters.get(component["master"])
@@ -170,9 +174,9 @@ def check_utilization(check, settings, design, masters, netlist_area):
                  f"{100 * PLACED_UTILIZATION_MAX:.0f}%")
     if netlist_area is not None:
         starting = netlist_area / core_area
-        print(f"starting utilization {100 * starting:.1f}% (target {100 * float(settings['core_utilization']):.0f}%)")
-        check.expect(abs(starting - float(settings["core_utilization"])) <= STARTING_TOLERANCE,
-                     f"starting utilization {100 * starting:.1f}% is not {settings['core_utilization']}")
+        limit = float(settings["max_start_utilization"])
+        print(f"starting utilization {100 * starting:.1f}% (at most {100 * limit:.0f}%)")
+        check.expect(starting <= limit, f"starting utilization {100 * starting:.1f}% is over {100 * limit:.0f}%")
     return core_width, core_height
 
 
