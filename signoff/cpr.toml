@@ -1,10 +1,14 @@
 include = "signoff/cpr.limits.toml"
 design = "design.json"
 
+# The flow's folder can be given on the command line (-D flow=build/NAME) to judge a trial layout.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/9_final.def"
-gds = "build/flow/cpr.gds"
+synth = "$flow/1_synth.v"
+def = "$flow/9_final.def"
+gds = "$flow/cpr.gds"
 
 # MODES
 [[mode]]
