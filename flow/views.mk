@@ -1,0 +1,33 @@
+# HAND-OFF VIEWS
+# The views are written from the Vt-recovered database. VIEWS_SOURCE names a database by its path without the
+# extension, and VIEWS_GDS its GDS.
+VIEWS_SOURCE ?= build/eco/10_eco
+VIEWS_GDS ?= $(VIEWS_SOURCE).gds
+VIEWS_DIR ?= build/views
+VIEWS_THREADS ?= 4
+VIEWS_STAMP := $(VIEWS_DIR)/views.sum
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _pg.v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
+export VIEWS_SOURCE VIEWS_DIR
+
+.PHONY: views
+
+views: $(VIEW_FILES)
+	$(PYTHON) scripts/views_check.py --views $(VIEWS_DIR)
+
+$(VIEWS_STAMP): FORCE
+	@mkdir -p $(VIEWS_DIR)/logs
+	@$(STAMP) $@ $(VIEWS_SOURCE).odb $(VIEWS_GDS) flow/views.tcl flow/settings.tcl tools/views.mk \
+	  constraints/cpr_views.sdc constraints/cpr_func.sdc constraints/cpr_shift.sdc
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_STAMP)
+	cp $(VIEWS_GDS) $@
+
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_pg.v &: $(VIEWS_STAMP)
+	$(call run_views,abstract)
+
+# Each corner's timing model and parasitics come from a session of their own.
+$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_STAMP)
+	$(call run_views,$*)
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN)_ss.spef $(VIEWS_DIR)/$(DESIGN)_ff.spef
+	$(call run_views,$*)
