@@ -1,0 +1,76 @@
+source $::env(FLOW_SETTINGS)
+set views_dir $::env(VIEWS_DIR)
+set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
+set_thread_count 1
+
+proc phase {name} {
+  puts "VIEWS_CHECK phase $name"
+}
+
+# LEF
+phase lef
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+phase views
+read_lef $views_dir/$design.lef
+
+# LIBERTY
+phase lef_done
+foreach lib [corner_libs [string toupper $corner]] {
+  read_liberty $lib
+}
+phase views
+read_liberty $views_dir/${design}_$corner.lib
+
+# NETLIST, PARASITICS AND CONSTRAINTS
+read_verilog $views_dir/$design.v
+link_design $design
+read_spef $views_dir/${design}_$corner.spef
+read_sdc $views_dir/${design}_$mode.sdc
+
+# UNCONSTRAINED
+# The timer passes no rising edge through the kit's clock gates while scan_en holds their test pin at 1,
+# because their only conditional arcs are falling ones and a true condition disables the rising arc. For the
+# shift mode the case is therefore moved from the scan_en port to the scan flops' SE pins, and scan_en is
+# timed as an input to the gates, which leaves them transparent and still holds every chain in shift.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables [lmap pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"]] {
+    if {[get_property $pin lib_pin_name] ne "SE"} continue
+    set pin
+  }]
+  set_case_analysis 1 $scan_enables
+  set_input_delay 0 -clock [get_clocks clk_core] [get_ports scan_en]
+}
+phase setup
+check_setup -verbose
+phase setup_done
+
+# PINS
+# The abstract, the timing model and the netlist must name the same ports.
+set netlist_ports [lsort [lmap port [get_ports *] { get_full_name $port }]]
+set model_pins [lsort [lmap pin [get_lib_pins ${design}_$corner/$design/*] { get_name $pin }]]
+set abstract_pins [lsort [lmap term [[[ord::get_db] findMaster $design] getMTerms] {
+  if {[$term getSigType] in {POWER GROUND}} continue
+  $term getName
+}]]
+puts "VIEWS_CHECK ports netlist [llength $netlist_ports] liberty [llength $model_pins] lef [llength $abstract_pins]"
+foreach {name pins} [list liberty $model_pins lef $abstract_pins] {
+  foreach port $netlist_ports {
+    if {$port ni $pins} {
+      puts "VIEWS_CHECK missing $name $port"
+    }
+  }
+  foreach pin $pins {
+    if {$pin ni $netlist_ports && [lsearch -glob $netlist_ports "$pin\\\[*"] < 0} {
+      puts "VIEWS_CHECK extra $name $pin"
+    }
+  }
+}
+
+# SLACK
+puts "VIEWS_CHECK slack setup [format %.1f [worst_slack -max]] hold [format %.1f [worst_slack -min]]"
+phase end
