@@ -9,14 +9,17 @@ VIEWS_STAMP := $(VIEWS_DIR)/views.sum
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _pg.v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
 export VIEWS_SOURCE VIEWS_DIR
 
-.PHONY: views
+.PHONY: views views-figures
 
 views: $(VIEW_FILES)
 	$(PYTHON) scripts/views_check.py --views $(VIEWS_DIR)
 
+views-figures: $(VIEW_FILES)
+	set -o pipefail; $(PYTHON) scripts/views_figures.py --views $(VIEWS_DIR) | tee $(VIEWS_DIR)/figures.txt
+
 $(VIEWS_STAMP): FORCE
 	@mkdir -p $(VIEWS_DIR)/logs
-	@$(STAMP) $@ $(VIEWS_SOURCE).odb $(VIEWS_GDS) flow/views.tcl flow/settings.tcl tools/views.mk \
+	@$(STAMP) $@ $(VIEWS_SOURCE).odb $(VIEWS_GDS) flow/views.tcl flow/settings.tcl:PLATFORM tools/views.mk \
 	  constraints/cpr_views.sdc constraints/cpr_func.sdc constraints/cpr_shift.sdc
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_STAMP)
