@@ -17,7 +17,8 @@ read_sdc $views_dir/${design}_func.sdc
 set sinks {}
 foreach pin [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks clk_core]] {
   set cell [get_cells -of_objects $pin]
-  if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+  set master [get_property $cell ref_name]
+  if {$master in $macro_masters || [string match ICG* $master]} {
     continue
   }
   dict set sinks [get_full_name $cell] $pin
