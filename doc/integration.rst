@@ -1,0 +1,225 @@
+Rousay-CPR integration notes
+============================
+
+Rousay-CPR (cell ``cpr``) is one carrier phase recovery slice, handed to chip integration as a hard block of
+219.024 x 111.780 um in ASAP7. It has one clock, clk_core at 709 ps, one asynchronous reset, nine register files
+inside and its supplies on M9 straps. Symbols enter on the west edge and leave on the east, and the configuration
+channel enters and leaves on the north edge, so slices can be chained north to north. What the ports do is in the
+interface notes (Rousay-CPR interface), and the arithmetic in the specification (Rousay-CPR specification).
+
+The figures in these notes come from views of the routed layout of commit 76dbbf7, the layout of the whole
+sign-off run, because the Vt-recovery database is not built yet. They were made by ``make views`` at commit
+7c2253c and ``make views-figures`` at commit 655dba5, with ``VIEWS_SOURCE`` set to a copy of
+``build/flow/9_final``. They must be made again from the recovered database before release.
+
+Views
+-----
+
+``make views`` writes the views to ``build/views/`` from the Vt-recovered database (``VIEWS_SOURCE``, by default
+``build/eco/10_eco``) and then reads them back in fresh timing sessions (Project checks, Views read-back). It took
+220 s from an empty folder on this machine, with each router session on 4 threads.
+
+=====================  =========================================================================================
+view                   content
+=====================  =========================================================================================
+``cpr.gds``            the layout, copied from the database's GDS
+``cpr.lef``            abstract with every pin, VDD and VSS on M9, and M1 to M9 blocked over the whole die
+``cpr.v``              netlist without supplies; fill, decap and tap cells are left out
+``cpr_pg.v``           netlist with VDD and VSS, every instance included
+``cpr_ss.lib``         timing model at SS (0.63 V, 100 C), written with the SS libraries alone loaded
+``cpr_ff.lib``         timing model at FF (0.77 V, 0 C), written with the FF libraries alone loaded
+``cpr_ss.spef``        extracted parasitics for SS
+``cpr_ff.spef``        extracted parasitics for FF
+``cpr_func.sdc``       the block's functional constraints, resolved on the routed layout
+``cpr_shift.sdc``      the block's shift-mode constraints, resolved the same way
+=====================  =========================================================================================
+
+Because the abstract blocks every layer over the die, the top routes around the block and joins its supply at the
+M9 pins. The kit has one set of extraction rules, so the two SPEF files hold the same resistances and
+capacitances.
+
+The SDC views source no file. The port budgets are written against the clock pin of one register,
+``u_search.pair_sum[3][0][5]$_DFF_P_/CLK``, the one whose arrival lies nearest the mean arrival of all flops at both
+corners. The reasons for the exceptions stand in ``constraints/cpr_func.sdc`` and ``constraints/cpr_shift.sdc``, from
+which the views are written.
+
+The timing models are written from the functional constraints without the port drivers
+(``constraints/cpr_views.sdc``), since the model would count the driver of clk_core into every arc. The models
+also carry no derate. On dm_pilot[4], the block's late clock-to-output at SS is 473.9 ps from the pin with the
+driver taken off, and the SS model gives 450.0 ps at the same clock slew, which is 473.9 / 1.05 within 1.3 ps. The
+top's own 5% derate therefore counts once, as in flat timing. The register files' 10% derate does not reach the
+models, but no port path passes through a register file.
+
+Ports
+-----
+
+The budgets count from the mean clock arrival at the block's flops. Minimum input and output delays are 0, and
+each port is assumed driven by BUFx4_ASAP7_75t_R and loaded with 5 fF. Pins lie on the die edge, in the order
+given, from south to north on the west and east edges and from west to east on the north and south edges.
+
+=====  =================================================  =====  =================  ==============================
+edge   ports in order                                     layer  span (um)          budget
+=====  =================================================  =====  =================  ==============================
+west   eq_valid, eq_sync, eq_data[0] to eq_data[159]      M4     y 2.5 to 109.3     285 ps input
+east   dm_valid, dm_sync, dm_data[0] to [159],            M4     y 2.5 to 109.3     320 ps output
+       dm_class[0] to [15], dm_pilot[0] to [7]
+north  cfg_in_valid, cfg_in_data[0] to [31]               M5     x 74.3 to 108.0    390 ps input
+north  cfg_in_ready                                       M5     x 109.0            390 ps output
+north  cfg_out_valid, cfg_out_data[0] to [31]             M5     x 110.0 to 143.7   390 ps output
+north  cfg_out_ready                                      M5     x 144.8            390 ps input
+south  rst_n, scan_en, scan_in[0] to [15]                 M5     x 52.7 to 83.6     see Reset and Scan
+south  clk_core                                           M5     x 109.5            709 ps clock
+south  scan_out[0] to [15]                                M5     x 135.6 to 166.2   see Scan
+=====  =================================================  =====  =================  ==============================
+
+The configuration channel crosses the chip, so its budget is the longest. Both of its ends are registered at the
+pins: cfg_in_ready, cfg_out_valid and cfg_out_data come from flops, and cfg_out_ready drives only flop enables.
+
+Clock
+-----
+
+clk_core has one tree, which starts at the pin. The timing models give the insertion delay from the pin as the
+clock tree paths of clk_core. The port registers are the flops on a timed path from or to a port of the group.
+The table gives their clock arrival, and the largest distance of any of them from the mean arrival of all 14,858
+flops, which must stay within 30 ps at every corner. Model figures are taken at a clock slew of 20 ps, and session
+figures with the SDC's drivers.
+
+======  ==============  ================  ===========  ===========  ===============  ===============
+corner  model min, max  all flops, mean   eq_in        cfg_in       dm_out           cfg_out
+======  ==============  ================  ===========  ===========  ===============  ===============
+SS      186.8, 286.0    228.2             227.7-237.9  223.3-227.9  222.0-227.7      223.3-227.0
+FF      110.0, 169.4    130.8             126.9-136.8  124.4-129.3  128.1-132.6      124.4-128.6
+======  ==============  ================  ===========  ===========  ===============  ===============
+
+The largest distance from the mean is 9.8 ps at SS (eq_in) and 6.4 ps at FF (cfg_in and cfg_out). The arrival at
+the reference pin of the SDC views is 228.2 ps at SS and 130.9 ps at FF.
+
+Interface timing
+----------------
+
+The models' setup and hold are counted from the clock edge at the clk_core pin, and their clock-to-output from the
+same edge, at 20 ps slew on clock and data and 5 fF on the outputs. Each group gives its worst pin. The block's own
+slack comes from the SDC views on the netlist and SPEF, with the budgets, the drivers and the 5% derate. All times
+are in ps.
+
+======  ==========  =====  =====  ===========  ===========  ===========  ==========
+corner  interface   setup  hold   output min   output max   setup slack  hold slack
+======  ==========  =====  =====  ===========  ===========  ===========  ==========
+SS      eq_in       18.9   132.2                            129.9        60.6
+SS      cfg_in      50.2   130.6                            11.1         59.0
+SS      dm_out                    326.7        442.6        118.3        117.8
+SS      cfg_out                   318.1        388.7        107.2        115.4
+FF      eq_in       7.8    92.1                             250.7        16.9
+FF      cfg_in      18.2   83.4                             142.7        23.9
+FF      dm_out                    181.7        229.0        257.6        52.1
+FF      cfg_out                   177.0        204.5        214.4        50.8
+======  ==========  =====  =====  ===========  ===========  ===========  ==========
+
+The hold figures are large because the data reach the input flops long before the clock does. An input held until
+the mean arrival at the flops (the budget's minimum delay of 0) meets them at both corners. The tightest interface
+is the configuration input at SS, with 11.1 ps of setup slack against its 390 ps budget.
+
+Reset
+-----
+
+rst_n is active low and asynchronous at the pin. It passes a two-flop synchronizer and one more register stage,
+and then resets the control registers synchronously. The clock must run during reset, and the pulse must last at
+least 8 rising edges of clk_core with rst_n low. That covers the synchronizer, the extra stage, the registered
+clock-gate enables with the reset ORed in, the gates' latches and one edge for the registers themselves.
+
+After rst_n falls, cfg_in_ready is low from the third rising edge and dm_valid and cfg_out_valid from the fifth.
+With t_r the first edge that samples rst_n high, the first row taken on eq_* is the one sampled at t_r + 3, and
+cfg_in_ready may rise after t_r + 3. The constraints bound the wire from the pin to the first synchronizer stage to
+300 ps and check no hold on it.
+
+Configuration chain
+-------------------
+
+Slices pass configuration packets along a chain, cfg_out of one slice to cfg_in of the next. A packet's header
+holds a 5-bit hop count (bits 29 to 25), so one chain can address 32 slices. A slice applies a packet whose hop is
+0, or that is marked broadcast, and forwards every other packet with the hop reduced by 1. With cfg_out_ready
+high, a forwarded word is offered on cfg_out no later than the fourth edge after it was taken.
+
+A new configuration becomes active at the first eq_sync at least 8 edges after its apply packet. A broadcast apply
+reaches slice n of a chain at most 4n edges after slice 0 took it, while every cfg_out_ready is high, so it must be
+sent at least 4n + 8 edges before the eq_sync that is to activate it in every slice. For the last slice of a chain
+of 16 that is 68 edges.
+
+Latency
+-------
+
+A row sampled on eq_* at rising edge t appears on dm_* after edge t + L, with
+
+    L = M + ceil(K / 8) + D_p + 41
+
+M (anchor window half-width) and K (search window half-width) range from 0 to 31, and D_p (slip line depth) from 8
+to 64. D_p trims L in steps of one cycle.
+
+================================  ==  ==  ===  =====
+setting                           M   K   D_p  L
+================================  ==  ==  ===  =====
+smallest                          0   0   8    49
+default after reset               4   4   16   62
+deepest                           31  31  64   140
+================================  ==  ==  ===  =====
+
+L therefore ranges from 49 to 140 cycles, within the 330 that the slice merge downstream is sized for.
+
+Scan
+----
+
+The block has full scan in 16 chains of 928 to 929 flops, from scan_in[i] to scan_out[i]. scan_en high selects
+shift mode, in which the clock runs at 100 MHz (10 ns) and every clock gate is open. scan_en must be 0 in
+functional operation, and scan_out has no functional meaning. ASAP7's scan flops have only an inverted output, so
+each chain inverts at every stage, and a bit reaches scan_out inverted or not by the parity of its position in the
+chain. scan_en is buffered as a tree inside the block.
+
+The scan ports keep a budget of 3,000 ps in shift mode, and 200 ps in functional mode, where they are idle but
+still wired to the chain ends.
+
+Supply
+------
+
+VDD and VSS are on ten M9 straps each, 1.6 um wide, running north to south from y 2.15 to 109.63 um. VDD straps
+stand at x = 9.36 + 21.6k um and VSS straps at x = 6.76 + 21.6k um (left edges, k = 0 to 9). The chip's M9 grid
+continues them, and M8 and M9 carry no signals. At the typical corner and full load of the workload, the standard
+cells draw 68.8 mW (the idle power check on the layout of commit 76dbbf7), and each register file is counted at
+2.5 mW.
+
+Static IR drop may be at most 2.5% of the supply on each rail, and the drops of the block and the chip grid add.
+The block's own share is:
+
+IR-DROP-FIGURE
+
+Register files
+--------------
+
+Each line is three register files side by side, 192 bits wide. No legal configuration reaches the upper entries of
+the anchor and search lines:
+
+===========  ========================  =======  ===============  ===================
+line         macros                    entries  depth            at most
+===========  ========================  =======  ===============  ===================
+anchor line  3 x fakeregfile_128x64    128      M + 16           47
+search line  3 x fakeregfile_64x64     64       ceil(K/8) + 12   16
+slip line    3 x fakeregfile_64x64     64       D_p              64
+===========  ========================  =======  ===============  ===================
+
+M is limited to 31 because the anchor window's row sums are held in a 63-entry buffer of flops, which costs about
+120 cells a row. The trial synthesis at M up to 63 came to 100,000 cells against the working ceiling of 110,000, and
+a window of 63 rows already holds 504 symbols, more QPSK anchors than the phase noise lets one average usefully. K is
+a 5-bit field, so the search window spans at most 63 symbols and its sums fit 14 bits exactly. An apply with M
+above 31 is rejected, so 81 entries of the anchor line and 48 of the search line stay unused.
+
+Estimates and limits
+--------------------
+
+- The register files have one typical Liberty view, which every corner reuses with a 10% derate each way. Every
+  timing figure of a path that starts or ends at a register file is therefore an estimate. This holds for the
+  block's overall slack and for the timing models' minimum period and pulse width, which are marked as estimates.
+  The interface figures above do not rest on it, since their paths start and end at flops.
+- The register files are the kit's stand-in macros, whose cells in ``cpr.gds`` are empty. A top-level DRC or LVS
+  sees them by their abstracts only.
+- Both SPEF files come from one set of extraction rules, so no spread of wire resistance or capacitance between the
+  corners is modelled.
+- The IR drop rests on 2.5 mW for each register file and on the workload's activity at the typical corner.
