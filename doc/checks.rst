@@ -162,3 +162,46 @@ window, and its other files linked to the workload's. It must be run again whene
 again. The case runs as ``+test=checks/idle_busy`` (``--test checks/idle_busy``). ``layout_skewed.tcl`` places
 ``layout_skewed.v`` in one row and writes its DEF, with the flow's settings in FLOW_SETTINGS and the output file in
 LAYOUT_DEF.
+
+Views read-back
+---------------
+
+``make views`` ends with ``scripts/views_check.py --views build/views``, which reads the hand-off views back in four
+fresh OpenROAD sessions, one for each corner (SS, FF) and mode (func, shift). Each session reads the kit's LEF and
+the block's abstract, the kit's Liberty of its corner and the block's timing model of that corner, the netlist
+without supplies, that corner's SPEF and the mode's SDC, and then runs check_setup. The check fails (exit 1) when a
+session:
+
+- stops on an error, or warns while it reads a view, which includes every name in the SDC or SPEF that matches
+  nothing
+- reports anything in check_setup, such as an unconstrained endpoint, a port without a delay or an unclocked
+  register
+- finds a port of the netlist that the abstract or the timing model lacks, or a pin of either that the netlist
+  lacks
+
+Warnings on the kit's own files are not judged. A missing view, or a session that crashes, runs past its time-out or
+ends before its last step, gives 2. The logs and ``views_check.tsv``, which also records each session's worst setup
+and hold slack as measured figures, go to ``build/views/check/``.
+
+In shift mode the timer passes no rising edge through the kit's clock gates while scan_en holds their test pin at 1,
+because their only conditional arcs are falling ones and a true condition disables the unconditional rising arc.
+Every gated register would then look unclocked. For check_setup in that mode the case on scan_en is moved to the
+scan flops' SE pins, and scan_en is timed as an input to the gates. Sign-off times the shift mode with its own
+constraints.
+
+The first run of the check on the views found a real fault: the SDC views named the SS library of the port drivers,
+which the FF sessions could not find (STA-0115). The view script now writes the driver's cell without its library.
+
+``tests/cases/views_bad/gen_views_bad.py`` writes ``build/views/bad/`` from the built views, with three files changed
+and the others linked. ``scripts/views_check.py --views build/views/bad`` exited with 1 and VIEWS CHECK FAIL:
+
+===========================================  ====================================================================
+fault                                        seen as
+===========================================  ====================================================================
+dm_valid without its output delays           check_setup: 1 output port missing set_output_delay, 1 unconstrained
+                                             endpoint (SS, func)
+an input delay on eq_data[160]               STA-0366, port 'eq_data[160]' not found (SS, func)
+scan_out[15] renamed scan_out[16] in the     ORD-2001 and ORD-2002, and the pin comparison (SS, func and shift)
+abstract
+the FF timing model cut off at half length   STA-0164 syntax error, which stops both FF sessions
+===========================================  ====================================================================
