@@ -1,8 +1,8 @@
 # HAND-OFF VIEWS
-# The views are written from the Vt-recovered database. VIEWS_SOURCE names a database by its path without the
-# extension, and VIEWS_GDS its GDS.
+# The views are written from the Vt-recovered database and the GDS beside it. VIEWS_SOURCE names another
+# database by its path without the extension.
 VIEWS_SOURCE ?= build/eco/10_eco
-VIEWS_GDS ?= $(VIEWS_SOURCE).gds
+VIEWS_GDS ?= $(dir $(VIEWS_SOURCE))$(DESIGN).gds
 VIEWS_DIR ?= build/views
 VIEWS_THREADS ?= 4
 VIEWS_STAMP := $(VIEWS_DIR)/views.sum
@@ -17,7 +17,7 @@ views: $(VIEW_FILES)
 views-figures: $(VIEW_FILES)
 	set -o pipefail; $(PYTHON) scripts/views_figures.py --views $(VIEWS_DIR) | tee $(VIEWS_DIR)/figures.txt
 
-$(VIEWS_STAMP): FORCE
+$(VIEWS_STAMP): $(VIEWS_SOURCE).odb $(VIEWS_GDS) FORCE
 	@mkdir -p $(VIEWS_DIR)/logs
 	@$(STAMP) $@ $(VIEWS_SOURCE).odb $(VIEWS_GDS) flow/views.tcl flow/settings.tcl:PLATFORM tools/views.mk \
 	  constraints/cpr_views.sdc constraints/cpr_func.sdc constraints/cpr_shift.sdc

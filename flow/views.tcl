@@ -61,7 +61,20 @@ set clock_tree_built 1
 if {[llength $corners] == 1} {
   read_sdc [file dirname [info script]]/../constraints/cpr_views.sdc
   set_propagated_clock [all_clocks]
-  write_timing_model -library_name ${design}_$corners -cell_name $design $views_dir/${design}_$corners.lib
+  set lib_view $views_dir/${design}_$corners.lib
+  write_timing_model -library_name ${design}_$corners -cell_name $design $lib_view
+
+  # The register files have a typical view only, so the model's own comment marks what rests on it.
+  set text [open $lib_view]
+  set model [read $text]
+  close $text
+  set note "Estimate: the minimum period and pulse width may rest on the register files' typical-only view"
+  if {![regsub {comment : "[^"]*";} $model "comment : \"$note\";" model]} {
+    error "$lib_view has no comment attribute"
+  }
+  set text [open $lib_view w]
+  puts -nonewline $text $model
+  close $text
   exit
 }
 
