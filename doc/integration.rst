@@ -8,23 +8,24 @@ channel enters and leaves on the north edge, so slices can be chained north to n
 interface notes (Rousay-CPR interface), and the arithmetic in the specification (Rousay-CPR specification).
 
 The figures in these notes come from views of the routed layout of commit 76dbbf7, the layout of the whole
-sign-off run, because the Vt-recovery database is not built yet. They were made by ``make views`` at commit
-7c2253c and ``make views-figures`` at commit 655dba5, with ``VIEWS_SOURCE`` set to a copy of
-``build/flow/9_final``. They must be made again from the recovered database before release.
+sign-off run, because the Vt-recovery database is not built yet. They were made by ``make views`` and
+``make views-figures`` at commit 880b27c, with ``VIEWS_SOURCE`` set to a copy of ``build/flow/9_final``. They must
+be made again from the recovered database before release.
 
 Views
 -----
 
 ``make views`` writes the views to ``build/views/`` from the Vt-recovered database (``VIEWS_SOURCE``, by default
-``build/eco/10_eco``) and then reads them back in fresh timing sessions (Project checks, Views read-back). It took
-220 s from an empty folder on this machine, with each router session on 4 threads.
+``build/eco/10_eco``) and the GDS beside it, and then reads them back in fresh timing sessions (Project checks,
+Views read-back). Writing and reading every view took 155 s on this machine, and 220 s while other jobs shared it,
+with each router session on 4 threads and the four read-back sessions on one thread each.
 
 =====================  =========================================================================================
 view                   content
 =====================  =========================================================================================
 ``cpr.gds``            the layout, copied from the database's GDS
 ``cpr.lef``            abstract with every pin, VDD and VSS on M9, and M1 to M9 blocked over the whole die
-``cpr.v``              netlist without supplies; fill, decap and tap cells are left out
+``cpr.v``              netlist without supplies, leaving out fill, decap and tap cells
 ``cpr_pg.v``           netlist with VDD and VSS, every instance included
 ``cpr_ss.lib``         timing model at SS (0.63 V, 100 C), written with the SS libraries alone loaded
 ``cpr_ff.lib``         timing model at FF (0.77 V, 0 C), written with the FF libraries alone loaded
@@ -78,21 +79,30 @@ pins: cfg_in_ready, cfg_out_valid and cfg_out_data come from flops, and cfg_out_
 Clock
 -----
 
-clk_core has one tree, which starts at the pin. The timing models give the insertion delay from the pin as the
-clock tree paths of clk_core. The port registers are the flops on a timed path from or to a port of the group.
-The table gives their clock arrival, and the largest distance of any of them from the mean arrival of all 14,858
-flops, which must stay within 30 ps at every corner. Model figures are taken at a clock slew of 20 ps, and session
-figures with the SDC's drivers.
+clk_core has one tree, which starts at the pin. The port registers are the flops on a timed path from or to a
+port of the group. The table gives their clock arrival from a timing session on the views, with the SDC's driver
+on clk_core, and the largest distance of any of them from the mean arrival of all 14,858 flops, which must stay
+within 30 ps at every corner. Times are in ps.
 
-======  ==============  ================  ===========  ===========  ===============  ===============
-corner  model min, max  all flops, mean   eq_in        cfg_in       dm_out           cfg_out
-======  ==============  ================  ===========  ===========  ===============  ===============
-SS      186.8, 286.0    228.2             227.7-237.9  223.3-227.9  222.0-227.7      223.3-227.0
-FF      110.0, 169.4    130.8             126.9-136.8  124.4-129.3  128.1-132.6      124.4-128.6
-======  ==============  ================  ===========  ===========  ===============  ===============
+======  ===========  ======  =====  =====  =====================
+corner  registers    flops   min    max    largest off the mean
+======  ===========  ======  =====  =====  =====================
+SS      all flops    14,858  217.5  243.3  mean 228.2
+SS      eq_in        162     227.7  237.9  9.8
+SS      cfg_in       103     223.3  227.9  4.9
+SS      dm_out       186     222.0  227.7  6.1
+SS      cfg_out      34      223.3  227.0  4.9
+FF      all flops    14,858  121.2  144.0  mean 130.8
+FF      eq_in        162     126.9  136.8  6.0
+FF      cfg_in       103     124.4  129.3  6.4
+FF      dm_out       186     128.1  132.6  2.7
+FF      cfg_out      34      124.4  128.6  6.4
+======  ===========  ======  =====  =====  =====================
 
-The largest distance from the mean is 9.8 ps at SS (eq_in) and 6.4 ps at FF (cfg_in and cfg_out). The arrival at
-the reference pin of the SDC views is 228.2 ps at SS and 130.9 ps at FF.
+The arrival at the reference pin of the SDC views is 228.2 ps at SS and 130.9 ps at FF. The timing models give the
+insertion delay from the pin, without a driver, as the clock tree paths of clk_core. At a clock slew of 20 ps they
+span 186.8 to 286.0 ps at SS and 110.0 to 169.4 ps at FF. Their upper end is set by the register files' clock pins,
+which the flop figures above leave out.
 
 Interface timing
 ----------------
@@ -216,7 +226,8 @@ Estimates and limits
 
 - The register files have one typical Liberty view, which every corner reuses with a 10% derate each way. Every
   timing figure of a path that starts or ends at a register file is therefore an estimate. This holds for the
-  block's overall slack and for the timing models' minimum period and pulse width, which are marked as estimates.
+  block's overall slack and for the timing models' minimum period and pulse width, and the models say so in their
+  comment attribute.
   The interface figures above do not rest on it, since their paths start and end at flops.
 - The register files are the kit's stand-in macros, whose cells in ``cpr.gds`` are empty. A top-level DRC or LVS
   sees them by their abstracts only.
