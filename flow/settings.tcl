@@ -74,16 +74,28 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # POWER GRID
+# Each strap is a VDD and VSS pair. The rails are only 18 nm wide, so M5 straps stand every 5.4 um and no
+# cell is more than 2.7 um of rail from a feed. The east edge gets its own M7 pair, because the output
+# buffers stand there beyond the regular pitch.
 set rail_width 0.018
 set rail_pitch 0.54
-set strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.7}
-set strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
-set strap_m7 {width 0.544 spacing 0.096 pitch 21.6 offset 5.4}
-set strap_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 5.4}
-set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 5.4}
-set macro_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.6}
-set macro_strap_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 1.0}
-set macro_strap_m7 {width 0.544 spacing 0.096 pitch 4.0 offset 1.5}
+set core_straps {
+  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
+  M6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
+  M7 {width 0.544 spacing 0.096 pitch 21.6 offset 5.4}
+  M7 {width 0.544 spacing 0.096 pitch 21.6 offset 211.5 count 1}
+  M8 {width 1.6 spacing 1.0 pitch 10.8 offset 3.03}
+  M9 {width 1.6 spacing 1.0 pitch 10.8 offset 2.65}
+}
+# The register files' hold buffers and input logic stand in the strip beside them, where M6 straps lie
+# midway between the regular ones up to the top of the tallest file's halo.
+set south_strip_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 8.1}
+# The analysis feeds a register file at the middle of each M4 stripe, so a VDD strap runs over the middle.
+set macro_straps {
+  M5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.828}
+  M6 {width 0.288 spacing 0.096 pitch 2.16 offset 1.0}
+  M7 {width 0.544 spacing 0.096 pitch 4.0 offset 1.5}
+}
 set cut_pitch_m6_m7 {0.34 0.08}
 set cut_pitch_m8_m9 0.114
 
