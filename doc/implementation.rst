@@ -51,28 +51,48 @@ Data flows from west to east, and the floorplan follows it:
 Power grid
 ----------
 
-Signals use M1 to M7, and M8 and M9 carry only power. The grid has:
+Signals use M1 to M7, and M8 and M9 carry only power. Every strap is a VDD and VSS pair:
 
-============  =======  ========  ==========  ===========================================
-layer         width    pitch     direction   role
-============  =======  ========  ==========  ===========================================
-M1, M2        rails    0.54 um   horizontal  followpin rails of the rows
-M5            0.12 um  10.8 um   vertical    straps down to the rails
-M6            0.288    10.8 um   horizontal
-M7            0.544    21.6 um   vertical
-M8, M9        1.6 um   21.6 um   both        the block's supply pins, continuing the chip's grid
-============  =======  ========  ==========  ===========================================
+============  =======  ==========================  ==========  ===========================================
+layer         width    pitch                       direction   role
+============  =======  ==========================  ==========  ===========================================
+M1, M2        rails    0.54 um                     horizontal  followpin rails of the rows
+M5            0.12 um  5.4 um                      vertical    straps down to the rails
+M6            0.288    10.8 um, 5.4 um beside the  horizontal
+                       register files
+M7            0.544    21.6 um, and a pair at the  vertical
+                       east edge
+M8            1.6 um   10.8 um                     horizontal
+M9            1.6 um   10.8 um                     vertical    the block's supply pins, 20 of each net
+============  =======  ==========================  ==========  ===========================================
 
-Each macro has its own grid: M5 straps every 2.16 um over its M4 supply stripes, M6 every 4.32 um and M7 every
-4 um, joined to M8 and M9. A macro draws 2.5 mW, about 3.6 mA at 0.7 V, on 234 or 281 um2. Fed over one M5 strap
-from its north end, that current would drop about ten times the 17.5 mV (2.5% of 0.7 V) that each rail may lose,
-so the current is spread over four M5 straps per macro and reaches M9 within a few microns. The vias between M6 and
-M7 use a cut pitch of 0.34 um and those between M8 and M9 one of 0.114 um, which keep the deck's spacing.
+Each register file has its own grid: M5 straps every 2.16 um over its M4 supply stripes, with a VDD strap over the
+middle of the file, M6 every 2.16 um and M7 every 4 um, joined to M8. The vias between M6 and M7 use a cut pitch of
+0.34 um and those between M8 and M9 one of 0.114 um, which keep the deck's spacing.
 
-The workload's standard cells draw about 69 mW at the typical corner (the idle power check, ``doc/checks.rst``), and the
-nine macros add 22.5 mW, so the block takes about 130 mA per rail. Spread over the ten M9 straps, that is about
-13 mA a strap. The static drop is measured by the sign-off ir check with those figures, and the result stands in
-the README's table.
+The grid is sized for the power that sign-off counts. The workload draws 116 mW (sign-off power check), or
+166 mA on each rail, and the nine register files take 67 mW of it, their Liberty power plus 2.5 mW each, so a file
+draws about 10.6 mA. The limit is 2.5% (17.5 mV) and we aim at 2.2% (15.4 mV) on each rail. The sign-off ir
+check feeds the rails over the M9 straps, and ``scripts/ir_breakdown.py`` traces its results from the M9 feed to
+a chosen point by layer and via level. The first grid (M5 every 10.8 um, M8 and M9 every 21.6 um) read 3.57% on
+VDD and 3.11% on VSS, and the trace gave the causes that set the present sizes:
+
+- M8 and M9. The east register file's 10.6 mA ran up to 5.3 um along one 1.6 um M8 strap (0.25 ohm/um at sign-off's
+  0.401 ohm a square) to the nearest M9 strap, and M8 took 13.4 of its 25.0 mV. Halving both pitches halves
+  the current in each M8 strap and the distance to an M9 strap, and the last M9 pair now lies over the east
+  strip. M8 now takes 1.2 mV.
+- The file's M4 stripes. The analysis feeds a file at the middle of each M4 stripe, 1.2 um from the nearest M5
+  strap, where the stripes lost 4.7 mV. A VDD strap now runs over the middle.
+- Rails. An 18 nm rail of M1 and M2 has about 28 ohm/um, so a cluster of strong cells 5 to 6 um from an M5
+  strap lost 11 to 16 mV in its rails (the east output buffers and the register files' clock buffers). At
+  5.4 um no cell is more than 2.7 um from a strap, and the worst rail share is now 8 mV at the west edge.
+- The strip beside the register files. Their hold buffers and input logic draw the densest current, and their
+  current climbed thin M5 straps to M6 straps 10.8 um apart (10 mV in M5, V5 and M6). M6 there is twice as dense.
+
+The grid now reads 1.61% on VDD and 1.60% on VSS. The tables before and after are in the IR drop record in
+``runs/``. The M5 straps take about 7% of the M5 tracks and the M6 straps about 7% of M6 (14% beside the files).
+Setup stayed positive at every corner, but the search array's paths lost about 10 ps against the first grid,
+part of which is the run-to-run spread of placement and routing.
 
 Clock tree
 ----------
