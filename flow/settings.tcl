@@ -128,3 +128,14 @@ foreach vt $vt_flavours {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# ECO
+# The Vt recovery on the frozen routed database, timed in every mode at SS for setup and at FF and SS for hold.
+set eco_modes {func constraints/cpr_func.sdc shift constraints/cpr_shift.sdc}
+set eco_setup_margin 5               ;# extraction and sign-off take back a few ps
+set eco_swap_reserve 1               ;# more that each swap leaves, for the pin loads it changes nearby
+set eco_hold_margin 10               ;# the flow's hold margin
+set eco_round_floors {150 60 25 5}   ;# setup slack in ps from which each round takes its cells
+set eco_repair_passes 20
+set eco_port_patterns {eq_* dm_* cfg_*}
+set eco_fixed_masters {^(TAPCELL|FILLER|DECAP|ICG)}
