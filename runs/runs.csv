@@ -6,3 +6,5 @@ t4_routed,2026-12-23,429e468+,GDS,6.09,0,5.03,2,0,16648,101200
 t4_macro_buffers,2026-12-24,08ea3ef+,GDS,3.63,0,5.11,5,0,16420,99486
 t4_margins,2026-12-24,08ea3ef+,GDS,10.74,0,11.80,1,0,16510,100834
 signoff_whole,2026-12-24,76dbbf7,whole sign-off on GDS,12.5,0,10.3,1,0,16510,100834
+grid_trial_1,2026-12-24,6349b6b+,GDS,1.71,0,10.03,2,0,16497,
+signoff_grid,2026-12-24,c750c33,whole sign-off on GDS,0.86,0,10.4,0,0,16426,99937

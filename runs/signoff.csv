@@ -1,0 +1,21 @@
+name,figure,value
+cpr,bench_cycles,2389
+cpr,bench_idle_end_ns,1694.16
+cpr,bench_idle_start_ns,1183.68
+cpr,bench_latency_cycles,140
+cpr,bench_load_end_ns,1056.06
+cpr,bench_load_start_ns,162.716
+cpr,bench_symbols_per_cycle,8
+cpr,cell_area_um2,14112.6
+cpr,core_area_um2,23072.1
+cpr,die_area_um2,24482.5
+cpr,excepted_endpoints,4
+cpr,exceptions,6
+cpr,hold_slack_ns,0.010376
+cpr,max_delays_ns,0.3
+cpr,period_ns,0.709
+cpr,power_mw,116.18
+cpr,setup_slack_ns,0.000863
+cpr,synth_cells,88232
+cpr,timed_endpoints,61190
+cpr,wire_length_um,420783
