@@ -68,7 +68,7 @@ $(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/9_final.odb flow/gds_merge.py
 # CHECKS
 EARLY_DIR := build/signoff/$(DESIGN).early
 early: $(BUILD_DIR)/5_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/5_place.def --out $(EARLY_DIR) -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/5_place.def --out $(EARLY_DIR) -j $(SIGNOFF_JOBS)
 
 floorplan-check: $(BUILD_DIR)/5_place.odb
 	$(PYTHON) scripts/floorplan_check.py --def $(BUILD_DIR)/5_place.def --settings flow/settings.tcl \
@@ -85,17 +85,23 @@ clean-flow:
 FORCE:
 
 # TESTS
-# The CI target runs the model's tests, sign-off's function checks on the RTL, the flow at full size to the
-# routed and filled layout, the early and layout checks of sign-off on it, the project's own fast checks and the
-# equivalence proof of the final netlist. Each step fails the target on a failure that signoff/pending does
-# not list.
+# The CI target runs two branches side by side. One runs the model's tests and sign-off's function checks on
+# the RTL. The other runs the flow at full size to the routed and filled layout, the early check on the placed
+# layout while the tree and routing go on, and then the layout checks that CI must fail on, the project's
+# fast checks and the equivalence proof of the final netlist. Each branch pins its own thread counts so that
+# the two fit the 15 cores. Each step fails the target on a failure that signoff/pending does not list.
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
+SIGNOFF_RECORD ?=
+CI_FUNCTION_JOBS ?= 4
+CI_EARLY_JOBS ?= 2
+CI_LAYOUT_JOBS ?= 6
 CHECKS_DIR := build/checks
 FINAL_DEF := $(BUILD_DIR)/9_final.def
 FINAL_NETLIST := $(BUILD_DIR)/9_final.v
+LAYOUT_CHECKS := placement,macros,grid,routing,slack,sdc,constrained
 
-.PHONY: test model-test function-check cases layout-check fast-checks checks ci signoff
+.PHONY: test model-test function-check cases layout-check fast-checks checks ci ci-function ci-layout signoff
 
 include tools/equiv.mk
 
@@ -111,8 +117,7 @@ function-check:
 test: model-test function-check
 
 layout-check: $(BUILD_DIR)/$(DESIGN).gds
-	$(SIGNOFF) --only placement,macros,grid,routing,antenna,slack,sdc,constrained,exceptions -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/$(DESIGN).layout
+	$(SIGNOFF) --only $(LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN).layout
 
 fast-checks: $(BUILD_DIR)/$(DESIGN).gds
 	$(PYTHON) scripts/vt_mix.py $(FINAL_NETLIST)
@@ -124,14 +129,47 @@ checks: fast-checks
 	$(PYTHON) scripts/idle_power.py --def $(FINAL_DEF)
 	$(PYTHON) scripts/layout_measures.py $(FINAL_DEF)
 
-ci: test
-	$(MAKE) flow
-	$(MAKE) early floorplan-check layout-check fast-checks
-	$(MAKE) equiv
+ci-function:
+	$(MAKE) test SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)
 
-# The whole sign-off from a clean build: every stage again, the command's full run and the project's checks.
+ci-layout:
+	$(MAKE) place
+	$(MAKE) -j 2 early finish SIGNOFF_JOBS=$(CI_EARLY_JOBS)
+	$(MAKE) floorplan-check
+	$(MAKE) -j 3 layout-check fast-checks equiv SIGNOFF_JOBS=$(CI_LAYOUT_JOBS)
+
+ci:
+	$(MAKE) -j 2 --output-sync=target ci-function ci-layout
+
+# VT RECOVERY AND HAND-OFF VIEWS
+include flow/eco.mk
+include tools/views.mk
+include flow/views.mk
+
+# SIGN-OFF
+# The whole sign-off from a clean build: every stage and the ECO again, the command's whole run of the frozen
+# and of the recovered layout one after the other, and the project's checks on each. Every part runs, and the
+# target fails at the end if one failed. SIGNOFF_RECORD=--record renews the reference figures.
+SIGNOFF_WHOLE_JOBS ?= 5
+ECO_CHECK_VARS = FINAL_DEF=$(ECO_DIR)/10_eco.def FINAL_NETLIST=$(ECO_DIR)/10_eco.v \
+	EQUIV_NETLIST=$(ECO_DIR)/10_eco.v EQUIV_DIR=build/equiv_eco
+
+.PHONY: clean-eco eco-own-checks
+
+clean-eco:
+	rm -rf $(ECO_DIR)
+
+eco-own-checks: eco
+	$(MAKE) eco-checks
+	$(MAKE) fast-checks equiv $(ECO_CHECK_VARS)
+
 signoff:
-	$(MAKE) clean-flow
+	$(MAKE) clean-flow clean-eco
 	$(MAKE) flow
-	$(SIGNOFF) -j $(SIGNOFF_JOBS)
-	$(MAKE) checks equiv
+	$(MAKE) eco
+	status=0; \
+	$(SIGNOFF) -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) checks equiv || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	exit $$status
