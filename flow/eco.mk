@@ -17,15 +17,15 @@ $(ECO_DIR)/10_eco.sum: $(ECO_INPUT) FORCE
 	@$(STAMP) $@ $(ECO_INPUT) flow/eco.tcl $(FLOW_COMMON) constraints/cpr_shift.sdc "$(ECO_SETTINGS)" \
 	  $(wildcard $(HOOK_DIR)/open.tcl)
 
-# The stage scripts read BUILD_DIR, and private keeps the ECO's folder from the frozen stages that make may
-# have to build first.
-$(ECO_DIR)/10_eco.odb: private BUILD_DIR = $(ECO_DIR)
-$(ECO_DIR)/10_eco.odb: private THREADS = $(ECO_THREADS)
+# The stage scripts read BUILD_DIR. The ECO's own folder overrides it even on the command line, and private
+# keeps it from the frozen stages that make may have to build first.
+$(ECO_DIR)/10_eco.odb: private override BUILD_DIR = $(ECO_DIR)
+$(ECO_DIR)/10_eco.odb: private override THREADS = $(ECO_THREADS)
 $(ECO_DIR)/10_eco.odb: $(ECO_DIR)/10_eco.sum
 	ECO_INPUT=$(ECO_INPUT) $(call run_stage,eco)
 
-$(ECO_DIR)/reports/10_eco.power.txt: private BUILD_DIR = $(ECO_DIR)
-$(ECO_DIR)/reports/10_eco.power.txt: private THREADS = $(ECO_THREADS)
+$(ECO_DIR)/reports/10_eco.power.txt: private override BUILD_DIR = $(ECO_DIR)
+$(ECO_DIR)/reports/10_eco.power.txt: private override THREADS = $(ECO_THREADS)
 $(ECO_DIR)/reports/10_eco.power.txt: $(ECO_DIR)/10_eco.odb flow/eco_power.tcl
 	$(call run_stage,eco_power)
 
