@@ -90,6 +90,8 @@ FORCE:
 # layout while the tree and routing go on, and then the layout checks that CI must fail on, the project's
 # fast checks and the equivalence proof of the final netlist. Each branch pins its own thread counts so that
 # the two fit the 15 cores. Each step fails the target on a failure that signoff/pending does not list.
+# Unconstrained endpoints and constraints that match nothing are judged by the early check: routing adds
+# only buffers, and the ports and registers that the constraints name are those of the placed layout.
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?=
@@ -99,7 +101,7 @@ CI_LAYOUT_JOBS ?= 6
 CHECKS_DIR := build/checks
 FINAL_DEF := $(BUILD_DIR)/9_final.def
 FINAL_NETLIST := $(BUILD_DIR)/9_final.v
-LAYOUT_CHECKS := placement,macros,grid,routing,slack,sdc,constrained
+LAYOUT_CHECKS := placement,macros,grid,routing,slack
 
 .PHONY: test model-test function-check cases layout-check fast-checks checks ci ci-function ci-layout signoff
 
