@@ -105,7 +105,16 @@ foreach cell [get_cells *] {
 puts "ECO [dict size $candidates] candidates, [dict size $kept] cells kept on port paths"
 
 # ENDS UNDER THE MARGINS
-# Ends that the frozen database already has under a margin may not get worse.
+# An end that the frozen database already has under a margin may lose a small drift, which swaps off its
+# paths cause in the timer, but never go below zero for it; one that is below zero already may not get worse.
+proc lowest_slack {frozen margin} {
+  global eco_frozen_drift
+  if {$frozen >= $margin} {
+    return $margin
+  }
+  return [expr {max($frozen - $eco_frozen_drift, min($frozen - 0.01, 0.0))}]
+}
+
 proc ends_under_margin {} {
   global setup_scenes hold_scenes eco_setup_margin eco_hold_margin
   set ends {}
@@ -193,18 +202,25 @@ proc limit_violators {} {
 }
 set frozen_violators [limit_violators]
 
-# A swap reaches a path through its own cell and through the load that its input pins put on the path's
-# nets, so both count.
+# A swap reaches a path through its own cell and through the pins around it: its input pins load the
+# path's nets, its output slew reaches a path cell's other inputs, whose worst slew the timer carries on,
+# and a register's clock pin loads the clock buffer of the path's launch or capture register.
+proc net_cells {pin} {
+  lmap other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+    if {[get_property $other is_port]} continue
+    get_full_name [get_cells -of_objects $other]
+  }
+}
+
 proc path_cells {path_end} {
   set names {}
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+    if {[get_property $pin is_port]} {
       continue
     }
-    lappend names [get_full_name [get_cells -of_objects $pin]]
-    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
-      lappend names [get_full_name [get_cells -of_objects $load]]
+    foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+      lappend names {*}[net_cells $other]
     }
   }
   return [lsort -unique $names]
@@ -220,7 +236,7 @@ proc close_round {} {
     set misses {}
     dict for {end entry} [ends_under_margin] {
       lassign $entry slack path_end
-      if {![dict exists $frozen_ends $end] || $slack < [dict get $frozen_ends $end] - 0.01} {
+      if {![dict exists $frozen_ends $end] || $slack < [lowest_slack [dict get $frozen_ends $end] 1e30]} {
         dict set misses $end [path_cells $path_end]
       }
     }
@@ -305,7 +321,7 @@ close $rounds
 foreach before $slack_before after [slack_table] {
   lassign $before mode corner setup_frozen setup_tns hold_frozen
   lassign $after mode corner setup setup_tns hold
-  if {$setup < min($eco_setup_margin, $setup_frozen - 0.01) || $hold < min($eco_hold_margin, $hold_frozen - 0.01)} {
+  if {$setup < [lowest_slack $setup_frozen $eco_setup_margin] || $hold < [lowest_slack $hold_frozen $eco_hold_margin]} {
     error "ECO: mode $mode at $corner ends with setup $setup and hold $hold against $setup_frozen and $hold_frozen"
   }
 }

@@ -135,6 +135,7 @@ set eco_modes {func constraints/cpr_func.sdc shift constraints/cpr_shift.sdc}
 set eco_setup_margin 5               ;# extraction and sign-off take back a few ps
 set eco_swap_reserve 1               ;# more that each swap leaves, for the pin loads it changes nearby
 set eco_hold_margin 10               ;# the flow's hold margin
+set eco_frozen_drift 0.25            ;# ps that an end already under its margin may lose, never below zero
 set eco_round_floors {150 60 25 5}   ;# setup slack in ps from which each round takes its cells
 set eco_repair_passes 20
 set eco_port_patterns {eq_* dm_* cfg_*}
