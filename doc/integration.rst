@@ -190,16 +190,24 @@ still wired to the chain ends.
 Supply
 ------
 
-VDD and VSS are on ten M9 straps each, 1.6 um wide, running north to south from y 2.15 to 109.63 um. VDD straps
-stand at x = 9.36 + 21.6k um and VSS straps at x = 6.76 + 21.6k um (left edges, k = 0 to 9). The chip's M9 grid
-continues them, and M8 and M9 carry no signals. At the typical corner and full load of the workload, the standard
-cells draw 68.8 mW (the idle power check on the layout of commit 76dbbf7), and each register file is counted at
-2.5 mW.
+VDD and VSS are on twenty M9 straps each, 1.6 um wide, running north to south from y 2.15 to 109.63 um. VDD straps
+stand at x = 6.61 + 10.8k um and VSS straps at x = 4.01 + 10.8k um (left edges, k = 0 to 19). The chip's M9 grid
+continues them, and M8 and M9 carry no signals. At the typical corner and the workload's full load the block draws
+116.2 mW, of which the nine register files take 67.1 mW (their Liberty power plus 2.5 mW each, as sign-off counts
+them), in the whole sign-off run on the layout of commit c750c33.
 
 Static IR drop may be at most 2.5% of the supply on each rail, and the drops of the block and the chip grid add.
-The block's own share is:
+The block's own share, fed ideally over its M9 pins, is:
 
-IR-DROP-FIGURE
+======  =====================  ============================================  =================================
+rail    drop                   worst point                                   run
+======  =====================  ============================================  =================================
+VDD     1.61% (11.3 mV)        a hold buffer at the west edge (2.40, 40.23)  whole sign-off run, c750c33
+VSS     1.60% (11.2 mV)        an edge cell at the west edge (2.21, 37.80)   whole sign-off run, c750c33
+======  =====================  ============================================  =================================
+
+That leaves the chip's grid 0.89% (6.2 mV) of each rail down to the block's M9 pins. The Vt recovery changes
+no wire and lowers leakage, so the recovered database draws no more.
 
 Register files
 --------------
