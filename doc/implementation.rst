@@ -119,3 +119,61 @@ Vt
 Synthesis maps with LVT, RVT and SLVT allowed and a price on leakage that keeps SLVT well under its cap of 28% of
 the cells, leaving room for the swaps of timing repair. The move to at least 35% RVT is planned as an ECO on the
 frozen routed database.
+
+Vt recovery
+-----------
+
+The block is closed with LVT free and SLVT under its cap of 28% of the cells, and the routed database
+(``build/flow/9_final.odb``) is then frozen. The move to the RVT floor is an ECO on that database: ``make eco``
+runs ``flow/eco.tcl`` after the frozen stages, in ``build/eco``, and writes ``10_eco.odb`` with its DEF, netlist
+and parasitics, a new GDS, and reports. The three flavours of an ASAP7 cell have the same footprint and pins, so
+a swap moves no cell and no wire. The frozen database already holds about 49% RVT cells, so the ECO is a leakage
+recovery. At TT an SLVT cell leaks about ten times what an LVT cell does, and an LVT cell about ten times an RVT
+one.
+
+The ECO times both modes with their own constraints, at SS for setup and at FF and SS for hold, on parasitics
+extracted once from the frozen wires. These cells keep their masters:
+
+- clock tree cells, clock gates, macros, taps, fill and decap cells
+- the port registers and the cells between them and the equalizer, demapper and configuration ports (about
+  1,800), because sign-off holds their clock arrival to the mean and their paths to the port budgets
+
+SLVT cells move to LVT first, which costs less slack than RVT and so lets more of them move. Every LVT cell then
+tries RVT. Each phase runs in rounds that take the cells whose setup slack is at least 150, 60, 25 and 5 ps,
+most slack first. A swap stands if every path through the cell keeps the setup margin of 5 ps plus a reserve of
+1 ps, and a register's own hold checks keep 10 ps or lose nothing. A slower data cell only adds hold slack to
+its own paths.
+
+After each round every scene is checked. A swap is taken back when a path under a margin, or a pin over a slew
+or load limit, has it on the net of one of the path's cells. Such a swap reaches the path through the load of
+its input pins, through its output slew at a path cell's other inputs (the timer carries the worst slew on),
+or through its clock pin on the clock buffer of the launch or capture register. An end that the frozen
+database already has under a margin may lose up to 0.25 ps of such drift, but never fall below zero. The
+margins are in the ECO section of ``flow/settings.tcl``.
+
+A swap never speeds up a data path, so the ECO needs no hold buffer, and if a round cannot be closed by taking
+swaps back the script stops rather than add cells. Sign-off's ``signoff/cpr_eco.toml`` therefore holds logic,
+placement, clock tree, ports, pins, pin order, outline and the routed layers M1 to M9 and V1 to V8 to the frozen
+layout (``[frozen]``), with no exception.
+
+The reports in ``build/eco/reports`` are ``10_eco.rounds.txt`` (each round), ``10_eco.swaps.txt`` (each
+instance with its frozen and new master), ``10_eco.vt_mix.txt``, ``10_eco.slack.txt`` (worst and total slack of
+each mode and corner, before and after), ``10_eco.power.txt`` (standard-cell leakage at TT and SS and total
+power at TT, before and after, from ``flow/eco_power.tcl``) and ``10_eco.limits.txt``. ``make eco-checks``
+judges the ECO database against its own targets with the project's scripts: ``vt_mix.py --recovered`` on the
+netlist (SLVT at most 28%, RVT at least 35%) and ``idle_power.py`` on the DEF (idle at most 15% of full load at
+TT), with results in ``build/eco/checks``.
+
+On the rebuilt database (run ``eco_vt_recovery``) the ECO swapped 24,123 cells in about 30 minutes:
+
+==================================  ========  ========
+figure                              frozen    ECO
+==================================  ========  ========
+RVT share of cells                  48.8%     64.3%
+LVT share of cells                  28.3%     23.6%
+SLVT share of cells                 22.9%     12.1%
+standard-cell leakage at TT         0.258 mW  0.166 mW
+standard-cell leakage at SS         1.719 mW  1.158 mW
+setup slack, func at SS (sign-off)  SETUPF    SETUPE
+hold slack, FF (sign-off)           HOLDF     HOLDE
+==================================  ========  ========
