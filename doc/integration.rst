@@ -7,17 +7,16 @@ inside and its supplies on M9 straps. Symbols enter on the west edge and leave o
 channel enters and leaves on the north edge, so slices can be chained north to north. What the ports do is in the
 interface notes (Rousay-CPR interface), and the arithmetic in the specification (Rousay-CPR specification).
 
-The figures in these notes come from views of the routed layout of commit 76dbbf7, the layout of the whole
-sign-off run, because the Vt-recovery database is not built yet. They were made by ``make views`` and
-``make views-figures`` at commit 880b27c, with ``VIEWS_SOURCE`` set to a copy of ``build/flow/9_final``. They must
-be made again from the recovered database before release.
+The figures in these notes come from the views of the Vt-recovered database (``build/eco/10_eco``), made by
+``make eco``, ``make views`` and ``make views-figures`` at commit ee1717a on the layout of commit c750c33, which the
+whole sign-off run judged.
 
 Views
 -----
 
 ``make views`` writes the views to ``build/views/`` from the Vt-recovered database (``VIEWS_SOURCE``, by default
 ``build/eco/10_eco``) and the GDS beside it, and then reads them back in fresh timing sessions (Project checks,
-Views read-back). Writing and reading every view took 155 s on this machine, and 220 s while other jobs shared it,
+Views read-back). Writing and reading every view took 155 s on this machine, and 326 s from an empty folder while a whole sign-off run shared it,
 with each router session on 4 threads and the four read-back sessions on one thread each.
 
 =====================  =========================================================================================
@@ -46,9 +45,10 @@ which the views are written.
 
 The timing models are written from the functional constraints without the port drivers
 (``constraints/cpr_views.sdc``), since the model would count the driver of clk_core into every arc. The models
-also carry no derate. On dm_pilot[4], the block's late clock-to-output at SS is 473.9 ps from the pin with the
-driver taken off, and the SS model gives 450.0 ps at the same clock slew, which is 473.9 / 1.05 within 1.3 ps. The
-top's own 5% derate therefore counts once, as in flat timing. The register files' 10% derate does not reach the
+also carry no derate. On dm_pilot[4] of the first views (layout of commit 76dbbf7), the block's late
+clock-to-output at SS was 473.9 ps from the pin with the driver taken off, and the SS model gave 450.0 ps at the
+same clock slew, which is 473.9 / 1.05 within 1.3 ps. The top's own 5% derate therefore counts once, as in flat
+timing. This comparison was not repeated on the recovered views. The register files' 10% derate does not reach the
 models, but no port path passes through a register file.
 
 Ports
@@ -87,21 +87,21 @@ within 30 ps at every corner. Times are in ps.
 ======  ===========  ======  =====  =====  =====================
 corner  registers    flops   min    max    largest off the mean
 ======  ===========  ======  =====  =====  =====================
-SS      all flops    14,858  217.5  243.3  mean 228.2
-SS      eq_in        162     227.7  237.9  9.8
-SS      cfg_in       103     223.3  227.9  4.9
-SS      dm_out       186     222.0  227.7  6.1
-SS      cfg_out      34      223.3  227.0  4.9
-FF      all flops    14,858  121.2  144.0  mean 130.8
-FF      eq_in        162     126.9  136.8  6.0
-FF      cfg_in       103     124.4  129.3  6.4
-FF      dm_out       186     128.1  132.6  2.7
-FF      cfg_out      34      124.4  128.6  6.4
+SS      all flops    14,858  216.7  236.8  mean 224.7
+SS      eq_in        162     222.1  231.3  6.6
+SS      cfg_in       103     218.6  221.1  6.1
+SS      dm_out       186     219.7  225.8  5.0
+SS      cfg_out      34      218.6  221.1  6.1
+FF      all flops    14,858  117.6  136.9  mean 127.6
+FF      eq_in        162     124.8  132.0  4.4
+FF      cfg_in       103     119.8  127.5  7.8
+FF      dm_out       186     125.2  130.5  3.0
+FF      cfg_out      34      119.8  127.4  7.8
 ======  ===========  ======  =====  =====  =====================
 
-The arrival at the reference pin of the SDC views is 228.2 ps at SS and 130.9 ps at FF. The timing models give the
+The arrival at the reference pin of the SDC views is 224.7 ps at SS and 127.8 ps at FF. The timing models give the
 insertion delay from the pin, without a driver, as the clock tree paths of clk_core. At a clock slew of 20 ps they
-span 186.8 to 286.0 ps at SS and 110.0 to 169.4 ps at FF. Their upper end is set by the register files' clock pins,
+span 181.2 to 284.6 ps at SS and 105.2 to 165.0 ps at FF. Their upper end is set by the register files' clock pins,
 which the flop figures above leave out.
 
 Interface timing
@@ -115,19 +115,19 @@ are in ps.
 ======  ==========  =====  =====  ===========  ===========  ===========  ==========
 corner  interface   setup  hold   output min   output max   setup slack  hold slack
 ======  ==========  =====  =====  ===========  ===========  ===========  ==========
-SS      eq_in       18.9   132.2                            129.9        60.6
-SS      cfg_in      50.2   130.6                            11.1         59.0
-SS      dm_out                    326.7        442.6        118.3        117.8
-SS      cfg_out                   318.1        388.7        107.2        115.4
-FF      eq_in       7.8    92.1                             250.7        16.9
-FF      cfg_in      18.2   83.4                             142.7        23.9
-FF      dm_out                    181.7        229.0        257.6        52.1
-FF      cfg_out                   177.0        204.5        214.4        50.8
+SS      eq_in       34.2   143.4                            118.0        42.5
+SS      cfg_in      61.2   124.1                            7.5          62.6
+SS      dm_out                    320.4        428.5        127.3        120.4
+SS      cfg_out                   317.7        376.4        111.9        118.5
+FF      eq_in       14.1   91.1                             248.8        13.8
+FF      cfg_in      27.4   83.3                             141.8        20.9
+FF      dm_out                    177.7        221.6        260.2        53.3
+FF      cfg_out                   174.4        202.5        211.6        50.7
 ======  ==========  =====  =====  ===========  ===========  ===========  ==========
 
 The hold figures are large because the data reach the input flops long before the clock does. An input held until
 the mean arrival at the flops (the budget's minimum delay of 0) meets them at both corners. The tightest interface
-is the configuration input at SS, with 11.1 ps of setup slack against its 390 ps budget.
+is the configuration input at SS, with 7.5 ps of setup slack against its 390 ps budget.
 
 Reset
 -----
