@@ -16,7 +16,7 @@ Views
 
 ``make views`` writes the views to ``build/views/`` from the Vt-recovered database (``VIEWS_SOURCE``, by default
 ``build/eco/10_eco``) and the GDS beside it, and then reads them back in fresh timing sessions (Project checks,
-Views read-back). Writing and reading every view took 155 s on this machine, and 326 s from an empty folder while a whole sign-off run shared it,
+Views read-back). Writing and reading every view took 155 s on this machine, and 326 s with the figures, from an empty folder, while a whole sign-off run shared the machine,
 with each router session on 4 threads and the four read-back sessions on one thread each.
 
 =====================  =========================================================================================
