@@ -9,3 +9,4 @@ signoff_whole,2026-12-24,76dbbf7,whole sign-off on GDS,12.5,0,10.3,1,0,16510,100
 grid_trial_1,2026-12-24,6349b6b+,GDS,1.71,0,10.03,2,0,16497,
 signoff_grid,2026-12-24,c750c33,whole sign-off on GDS,0.86,0,10.4,0,0,16426,99937
 eco_vt_recovery,2026-12-24,4e72dc8,ECO (sign-off frozen and slack),0.79,0,10.86,,,16426,99937
+release_1_0,2026-12-24,0f3aa5e,make signoff (cpr and cpr_eco whole) on GDS,0.79,0,10.9,0,0,16426,99937
