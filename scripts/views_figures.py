@@ -107,6 +107,17 @@ def lookup(table, templates, at):
     return low + first[2] * (high - low)
 
 
+def pin_conditions(path, name, attributes, at):
+    """Table variables for one pin. The load axis of an output's tables is the whole net, from the pin's own
+    capacitance (the wire inside the block) up, and a timer at the top adds that capacitance to the load."""
+    where = dict(at)
+    if attributes.get("direction", [""])[0] == "output":
+        if "capacitance" not in attributes:
+            raise FigureError(f"{path}: output {name} has no capacitance")
+        where["total_output_net_capacitance"] += float(attributes["capacitance"][0])
+    return where
+
+
 def liberty_figures(path, at):
     library = parse_liberty(path)
     templates = {name: attributes for kind, name, attributes, _ in library[3] if kind == "lu_table_template"}
@@ -124,11 +135,12 @@ def liberty_figures(path, at):
     def keep(key, value, choose):
         figures[key] = value if key not in figures else choose(figures[key], value)
 
-    for _, name, _, subgroups in pins:
+    for _, name, pin, subgroups in pins:
+        where = pin_conditions(path, name, pin, at)
         arcs = [sub for sub in subgroups if sub[0] == "timing"]
         for _, _, attributes, tables in arcs:
             kind = attributes.get("timing_type", [""])[0]
-            values = [lookup(table, templates, at) for table in tables
+            values = [lookup(table, templates, where) for table in tables
                       if table[0] in ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint")]
             if not values:
                 continue
