@@ -9,13 +9,17 @@ VIEWS_STAMP := $(VIEWS_DIR)/views.sum
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _pg.v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
 export VIEWS_SOURCE VIEWS_DIR
 
-.PHONY: views views-figures
+.PHONY: views views-figures views-compare
 
 views: $(VIEW_FILES)
 	$(PYTHON) scripts/views_check.py --views $(VIEWS_DIR)
 
 views-figures: $(VIEW_FILES)
 	set -o pipefail; $(PYTHON) scripts/views_figures.py --views $(VIEWS_DIR) | tee $(VIEWS_DIR)/figures.txt
+
+# The models' port arcs against the block's own timing, as the table of the integration notes
+views-compare: $(VIEW_FILES)
+	$(PYTHON) scripts/views_compare.py --views $(VIEWS_DIR) --table $(VIEWS_DIR)/compare.txt
 
 $(VIEWS_STAMP): $(VIEWS_SOURCE).odb $(VIEWS_GDS) FORCE
 	@mkdir -p $(VIEWS_DIR)/logs
