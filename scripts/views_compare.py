@@ -145,6 +145,11 @@ def read_session(process, result, log, ports, slew, deadline):
     return timing
 
 
+def difference(model, block):
+    """Signed, with no negative zero."""
+    return f"{round(model - block, 1) + 0.0:+.1f}"
+
+
 def table(rows):
     """reStructuredText simple table."""
     header = ("port", "mode", "corner", "arc", "model", "block", "difference", "underated", "difference")
@@ -224,7 +229,7 @@ def main():
                 block = timing[corner, mode][(name, arc, "derated")]
                 underated = timing[corner, mode][(name, arc, "underated")]
                 rows.append((name, mode, corner.upper(), arc.replace("_", " "), f"{model:.1f}", f"{block:.1f}",
-                             f"{model - block:+.1f}", f"{underated:.1f}", f"{model - underated:+.1f}"))
+                             difference(model, block), f"{underated:.1f}", difference(model, underated)))
     text = table(rows)
     print(f"views in {views}; model tables at {args.slew:g} ps slew and {args.load:g} fF load, times in ps")
     print("difference is model less block")
