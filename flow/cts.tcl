@@ -55,6 +55,79 @@ foreach inst [$block getInsts] {
   }
 }
 
+# UNIT GATES
+# The gates of one unit clock registers that talk to each other, but the tree builder hung them at different
+# levels, so their paths shared only the root buffer. The gates that hang on a clock's own net are therefore
+# grouped by unit, placed side by side at the centroid of the registers below them and driven by one buffer
+# of their own, so that launch and capture share the tree down to that buffer. Gates behind other gates keep
+# their place in the tree.
+proc gated_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } else {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+
+set unit_gates {}
+foreach clock [all_clocks] {
+  set net [[$block findBTerm [get_full_name [get_property $clock sources]]] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      dict lappend unit_gates [list $net [lindex [split [$inst getName] .] 0]] $inst
+    }
+  }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gate_buffer_master [[ord::get_db] findMaster $clock_gate_buffer]
+dict for {key gates} $unit_gates {
+  lassign $key root unit
+  if {[llength $gates] < 2} continue
+  set sum_x 0
+  set sum_y 0
+  set registers [concat {*}[lmap gate $gates { gated_registers $gate }]]
+  foreach register $registers {
+    lassign [$register getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {[$core xMin] + round(($sum_x / [llength $registers] - [$core xMin]) / double($site_width)) * $site_width}]
+  set y [expr {[$core yMin] + round(($sum_y / [llength $registers] - [$core yMin]) / double($row_height)) * $row_height}]
+  puts [format "UNIT GATES %s: %d gates at (%.2f, %.2f) um, %d registers" $unit [llength $gates] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $registers]]
+
+  set net [odb::dbNet_create $block ${unit}_gate_clock]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $gate_buffer_master ${unit}_gate_clock_buffer]
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set x [expr {$x + [[$buffer getMaster] getWidth]}]
+  foreach gate $gates {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $net
+    $gate setLocation $x $y
+    set x [expr {$x + [[$gate getMaster] getWidth]}]
+  }
+}
+
 # CLOCK TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size
 

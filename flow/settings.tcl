@@ -115,6 +115,7 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_cluster_size 24
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set clock_gate_buffer BUFx12_ASAP7_75t_L  ;# drives the gates of one unit
 
 # ROUTING
 set top_signal_layer M7
