@@ -120,6 +120,10 @@ set clock_gate_buffer BUFx12_ASAP7_75t_L  ;# drives the gates of one unit
 # ROUTING
 set top_signal_layer M7
 set power_layers {M8 M9}
+# The final stage fails on negative slack in either mode, so the routed repair aims a little above zero.
+# A repair can end a few tenths of a ps short of its aim, and fill and the last extraction move the worst
+# slack too (0.01 ps in release 1.0).
+set routed_setup_margin 3
 
 # FINISHING
 # Each threshold voltage has its own implant layer, so every flavour gets its own fillers.
@@ -129,6 +133,8 @@ foreach vt $vt_flavours {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
+# Sign-off's modes, in which the final stage takes its figures and fails on negative slack
+set final_modes {func constraints/cpr_func.sdc shift constraints/cpr_shift.sdc}
 
 # ECO
 # The Vt recovery on the frozen routed database, timed in every mode at SS for setup and at FF and SS for hold.
