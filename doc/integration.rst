@@ -38,18 +38,94 @@ Because the abstract blocks every layer over the die, the top routes around the 
 M9 pins. The kit has one set of extraction rules, so the two SPEF files hold the same resistances and
 capacitances.
 
-The SDC views source no file. The port budgets are written against the clock pin of one register,
-``u_search.pair_sum[3][0][5]$_DFF_P_/CLK``, the one whose arrival lies nearest the mean arrival of all flops at both
-corners. The reasons for the exceptions stand in ``constraints/cpr_func.sdc`` and ``constraints/cpr_shift.sdc``, from
-which the views are written.
+The SDC views source no file. The port budgets are written against the clock pin of the register whose arrival lies
+nearest the mean arrival of all flops at both corners. That register is found again whenever the views are written,
+and in the 1.0 views it is ``u_search.prefix[5][1][1]$_DFF_P_``. The reasons for the exceptions stand in
+``constraints/cpr_func.sdc`` and ``constraints/cpr_shift.sdc``, from which the views are written.
 
 The timing models are written from the functional constraints without the port drivers
-(``constraints/cpr_views.sdc``), since the model would count the driver of clk_core into every arc. The models
-also carry no derate. On dm_pilot[4] of the first views (layout of commit 76dbbf7), the block's late
-clock-to-output at SS was 473.9 ps from the pin with the driver taken off, and the SS model gave 450.0 ps at the
-same clock slew, which is 473.9 / 1.05 within 1.3 ps. The top's own 5% derate therefore counts once, as in flat
-timing. This comparison was not repeated on the recovered views. The register files' 10% derate does not reach the
-models, but no port path passes through a register file.
+(``constraints/cpr_views.sdc``), since the model would count the driver of clk_core into every arc. The register
+files' 10% derate does not reach the models' port arcs, because no port path passes through a register file.
+
+Timing models against the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-compare`` (``scripts/views_compare.py``) reads the arcs of one port of each group from the SS and FF
+models and times the same port on the block itself. Each timing session reads the netlist, the SPEF of its corner
+and the SDC view of the mode with its set_driving_cell lines left out, as the models are written, and propagates
+the clocks. The scan ports are timed in shift mode, where they have their budget, and the others in func mode.
+
+- The port is timed from the clock edge at the clk_core pin, with no delay outside and no clock uncertainty, at
+  20 ps slew on clk_core and on the inputs and 5 fF on the outputs.
+- The model is read at the same slews. Its output tables are read at 5 fF plus the pin's own capacitance, which
+  stands for the wire inside the block and which a timer at the top adds to the load.
+- Setup and hold are the constraints at the clk_core pin. Output max and min are the late and early
+  clock-to-output.
+- Each group's port is the one with the largest setup (inputs) or late clock-to-output (outputs) in the SS model,
+  the lowest bit on a tie. ``--port GROUP=PORT`` names another.
+
+The block column is timed with the constraints' 5% derates and the underated column without them. Each difference
+is the model less the block. Times are in ps.
+
+=============  =====  ======  ==========  =====  =====  ==========  =========  ==========
+port           mode   corner  arc         model  block  difference  underated  difference
+=============  =====  ======  ==========  =====  =====  ==========  =========  ==========
+eq_valid       func   SS      setup       34.2   34.2   +0.0        25.2       +9.0
+eq_valid       func   SS      hold        113.8  113.9  +0.0        99.1       +14.7
+eq_valid       func   FF      setup       14.1   14.2   -0.1        8.5        +5.6
+eq_valid       func   FF      hold        72.4   72.4   +0.0        63.8       +8.6
+dm_pilot[4]    func   SS      output max  429.9  451.3  -21.4       429.8      +0.0
+dm_pilot[4]    func   SS      output min  396.8  377.2  +19.6       397.1      -0.2
+dm_pilot[4]    func   FF      output max  223.0  233.9  -10.9       222.8      +0.2
+dm_pilot[4]    func   FF      output min  213.1  202.5  +10.6       213.1      +0.0
+cfg_in_valid   func   SS      setup       61.2   61.1   +0.1        41.8       +19.4
+cfg_in_valid   func   SS      hold        124.1  117.8  +6.2        103.2      +20.9
+cfg_in_valid   func   FF      setup       23.7   23.7   +0.0        12.4       +11.3
+cfg_in_valid   func   FF      hold        77.7   74.9   +2.9        66.1       +11.7
+cfg_out_valid  func   SS      output max  377.8  396.7  -18.9       377.8      +0.0
+cfg_out_valid  func   SS      output min  346.3  329.2  +17.1       346.6      -0.2
+cfg_out_valid  func   FF      output max  203.1  212.9  -9.9        202.8      +0.3
+cfg_out_valid  func   FF      output min  191.2  181.6  +9.6        191.1      +0.0
+scan_in[14]    shift  SS      setup       103.1  103.1  +0.0        82.3       +20.8
+scan_in[14]    shift  SS      hold        0.0    -0.1   +0.1        -21.7      +21.7
+scan_in[14]    shift  FF      setup       24.4   24.5   -0.1        13.3       +11.1
+scan_in[14]    shift  FF      hold        26.5   26.4   +0.1        15.0       +11.5
+scan_out[0]    shift  SS      output max  478.1  502.0  -23.9       478.1      +0.0
+scan_out[0]    shift  SS      output min  453.0  430.6  +22.3       453.3      -0.3
+scan_out[0]    shift  FF      output max  253.6  266.0  -12.4       253.3      +0.3
+scan_out[0]    shift  FF      output min  241.5  229.4  +12.1       241.5      +0.0
+=============  =====  ======  ==========  =====  =====  ==========  =========  ==========
+
+These figures come from ``make views-compare`` at commit f30d6aa on the release 1.0 views, which ``make views`` wrote
+at commit ee1717a from the Vt-recovered database of the layout of commit c750c33. They stand until the command is
+run on the current views. It writes the table in this form to ``build/views/compare.txt``. The four sessions took
+3.7 minutes, two at a time.
+
+- The models' setup and hold include the block's derates and match the derated block within 0.1 ps. The one
+  exception is the hold of cfg_in_valid, which the model gives 6.2 ps (SS) and 2.9 ps (FF) above the block's own
+  worst path. That errs on the safe side, since the top is asked to hold the input longer than the block needs,
+  and we have not traced its cause.
+- The models' clock-to-output carries no derate and matches the underated block within 0.3 ps. The 10 to 24 ps
+  between the model and the derated block is that derate, which the top adds.
+- The models are written in func mode, with scan_en held at 0, yet the scan ports' arcs match the shift-mode timing
+  of the block.
+
+We also read the SS model in a scratch timing session of a small wrapper around the block, with clocks propagated
+and the top's 5% derates. The clock-to-output of scan_out[0] became 502.0 ps, the derated block's figure, while the
+setup and hold of cfg_in_valid stayed at 61.2 and 124.1 ps, since a derate of cell and net delays does not reach a
+timing check. With the top's own derate, the models therefore give the block's derated timing, and the derate
+counts once, as in flat timing.
+
+Before commit ea4f6b0, ``make views-figures`` read the models' output tables at 5 fF alone, without the pin's own
+capacitance. The models' clock-to-output in Interface timing below is therefore up to 3.6 ps low until those figures
+are made again.
+
+The script stops with exit 2 and writes no table when a model lacks the port or one of its arcs, when a line of a
+session's output is not understood or a figure is missing, and when a session fails or runs past its time-out.
+``tests/cases/views_bad/gen_views_compare_bad.py`` writes a copy of the views whose SS model lacks the hold arcs of
+the scan inputs. On that copy of the 1.0 views, ``make views-compare`` stopped with "cpr_ss.lib: scan_in[14] has no
+hold arc" and exit 2. On the bad views of the read-back check, whose FF model is cut off, the script stopped while
+parsing that model.
 
 Ports
 -----
