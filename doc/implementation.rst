@@ -104,6 +104,20 @@ build and fed afterwards from the register tree, each through a buffer of its ow
 are not clocked ahead of the flops that feed them. After the tree the constraints are read again, because the
 port budgets count from the mean clock arrival, and timing is repaired with a hold margin of 10 ps.
 
+The search array, the derotator and the slip corrector each have two gates on the clock's own net: the unit gate
+and the gate of the input registers (in the slip corrector, that of its line). Their registers talk to each
+other, so before the tree is built the gates of each such unit are placed side by side at the centroid of the
+registers below them and driven by one BUFx12 of their own. Launch and capture of the paths inside the unit then
+share the tree down to that buffer, which gets its name from the unit (``u_search_gate_clock_buffer``). Gates
+behind other gates are not moved. The builder balances the subtrees below the buffer, and in the search array it
+moved the input gate back towards its registers with a BUFx6f in front of it.
+
+The 5% derates count on the part of a clock path that launch and capture do not share. In release 1.0 the search
+array's worst paths (input registers to error registers) shared only the root buffer, got 8.8 ps of
+reconvergence credit and lost 30 ps to skew and derate. With the unit buffer they get 15.2 ps and lose 21 ps,
+for a tree that is 12 to 15 ps deeper (the record of the unit gate tree in ``runs/``). Paths between units still
+share only the root buffer.
+
 Scan
 ----
 
