@@ -10,3 +10,7 @@ grid_trial_1,2026-12-24,6349b6b+,GDS,1.71,0,10.03,2,0,16497,
 signoff_grid,2026-12-24,c750c33,whole sign-off on GDS,0.86,0,10.4,0,0,16426,99937
 eco_vt_recovery,2026-12-24,4e72dc8,ECO (sign-off frozen and slack),0.79,0,10.86,,,16426,99937
 release_1_0,2026-12-24,0f3aa5e,make signoff (cpr and cpr_eco whole) on GDS,0.79,0,10.9,0,0,16426,99937
+unit_gate_tree,2026-12-24,edd5c13,clock tree,-4.19,-22.5,3.51,,,16326,
+final_check_1_0,2026-12-24,02a47c5,final timing of release 1.0 (check fails),-0.38,-0.38,9.75,,0,16426,99937
+final_modes_first,2026-12-24,edd5c13+,final timing (check fails),-0.53,,10.42,,0,16522,
+final_modes,2026-12-24,970bd83,GDS,3.38,0,10.46,3,0,16532,101150
