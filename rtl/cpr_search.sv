@@ -128,7 +128,6 @@ module cpr_search #(
   // WINDOW SETTINGS
   // The symbol that leaves a window lies 2K+1 symbols back, which is K / 4 rows back or one more, shifted by
   // 2K+1 mod 8 lanes. Both selects are one-hot because they fan out to every distance bit.
-  logic [8:0] tap_select [8];
   logic [3:0] shift_select;
   logic [3:0] align_offset;
 
@@ -139,22 +138,53 @@ module cpr_search #(
     align_offset <= (window_k[2:0] == 3'd0) ? 4'd8 : {1'b0, window_k[2:0]};
   end
 
+  // HISTORY POINTERS
+  // The history is a ring of eight slots, and each edge of the unit clock writes the newest distances into
+  // the slot that write_select names. A row written a edges ago therefore stands in slot write_slot - a. The
+  // pointers run on the free clock and step when the unit gate passes the edge, so that the read selects can
+  // follow window_k on every edge.
+  logic [2:0] write_slot;
+  logic [2:0] next_write_slot;
+  logic [7:0] write_select;
+  logic [7:0] slot_select [8];
+  logic [7:0] current_select;
+
+  always_comb begin
+    if (rst) begin
+      next_write_slot = 3'd0;
+    end else if (gate_enable) begin
+      next_write_slot = write_slot + 3'd1;
+    end else begin
+      next_write_slot = write_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_slot <= next_write_slot;
+    for (int slot = 0; slot < 8; slot++) begin
+      write_select[slot] <= (next_write_slot == 3'(slot));
+    end
+  end
+
   for (genvar lane = 0; lane < 8; lane++) begin : g_tap
     logic [3:0] tap;
+    logic [2:0] read_slot;
     assign tap = {1'b0, window_k[4:2]} + ((lane >= 7 - 2 * window_k[1:0]) ? 4'd1 : 4'd0);
+    assign read_slot = next_write_slot - tap[2:0];
 
     always_ff @(posedge clk) begin
-      for (int age = 0; age <= 8; age++) begin
-        tap_select[lane][age] <= (tap == 4'(age));
+      current_select[lane] <= (tap == 4'd0);
+      for (int slot = 0; slot < 8; slot++) begin
+        slot_select[lane][slot] <= (tap != 4'd0) && (read_slot == 3'(slot));
       end
     end
   end
 
   // INPUT REGISTER
-  // The unit gate opens one edge after a valid row arrives, so the symbol flops have a gate of their own,
-  // enabled by the row's valid bit, and load valid rows only. The symbol is held twice, once for the products
-  // and once for the sums, to halve the fan-out of each flop.
-  logic              input_clk;
+  // The unit gate opens one edge after a valid row arrives, so the symbol flops of each lane have a gate of
+  // their own, which opens for a valid 16QAM or 64QAM symbol only. A QPSK lane adds zero to every sum, so its
+  // symbol and errors are never read and may hold. The symbol is held twice, once for the products and once
+  // for the sums, to halve the fan-out of each flop.
   logic signed [9:0] in_i      [8];
   logic signed [9:0] in_q      [8];
   logic signed [9:0] in_i_copy [8];
@@ -162,32 +192,48 @@ module cpr_search #(
   logic        [7:0] in_wide;
   logic        [7:0] in_active;
 
-  cpr_clock_gate u_input_gate (
-    .clk       (clk),
-    .enable    (row_valid),
-    .scan_en   (scan_en),
-    .gated_clk (input_clk)
-  );
-
   for (genvar lane = 0; lane < 8; lane++) begin : g_input
     logic [1:0] lane_class;
+    logic       lane_load;
+    logic       input_clk;
     assign lane_class = coarse_row[23*lane+21 -: 2];
+    assign lane_load = row_valid && (lane_class == 2'd1 || lane_class == 2'd2);
+
+    cpr_clock_gate u_input_gate (
+      .clk       (clk),
+      .enable    (lane_load),
+      .scan_en   (scan_en),
+      .gated_clk (input_clk)
+    );
 
     always_ff @(posedge clk) begin
       if (rst) begin
         in_active[lane] <= 1'b0;
       end else begin
-        in_active[lane] <= row_valid && (lane_class == 2'd1 || lane_class == 2'd2);
+        in_active[lane] <= lane_load;
       end
     end
 
+    // Each lane's registers are its own, so that no array is written under two clocks.
+    logic signed [9:0] symbol_i;
+    logic signed [9:0] symbol_q;
+    logic signed [9:0] symbol_i_copy;
+    logic signed [9:0] symbol_q_copy;
+    logic              symbol_wide;
+
     always_ff @(posedge input_clk) begin
-      in_i[lane] <= coarse_row[23*lane +: 10];
-      in_q[lane] <= coarse_row[23*lane+10 +: 10];
-      in_i_copy[lane] <= coarse_row[23*lane +: 10];
-      in_q_copy[lane] <= coarse_row[23*lane+10 +: 10];
-      in_wide[lane] <= (lane_class == 2'd2);
+      symbol_i <= coarse_row[23*lane +: 10];
+      symbol_q <= coarse_row[23*lane+10 +: 10];
+      symbol_i_copy <= coarse_row[23*lane +: 10];
+      symbol_q_copy <= coarse_row[23*lane+10 +: 10];
+      symbol_wide <= (lane_class == 2'd2);
     end
+
+    assign in_i[lane] = symbol_i;
+    assign in_q[lane] = symbol_q;
+    assign in_i_copy[lane] = symbol_i_copy;
+    assign in_q_copy[lane] = symbol_q_copy;
+    assign in_wide[lane] = symbol_wide;
   end
 
   // TEST ROTATIONS AND NEAREST POINT
@@ -204,12 +250,21 @@ module cpr_search #(
   end
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_rotate
+    logic               error_clk;
     logic signed [19:0] i_sine    [GROUPS];
     logic signed [19:0] q_sine    [GROUPS];
     logic signed [19:0] i_deficit [GROUPS];
     logic signed [19:0] q_deficit [GROUPS];
     logic signed [19:0] i_scaled;
     logic signed [19:0] q_scaled;
+
+    // The errors of a lane load only with a symbol of its own, below the unit gate.
+    cpr_clock_gate u_error_gate (
+      .clk       (gated_clk),
+      .enable    (in_active[lane]),
+      .scan_en   (scan_en),
+      .gated_clk (error_clk)
+    );
 
     assign i_scaled = {in_i[lane][9], in_i[lane], 9'd0};
     assign q_scaled = {in_q[lane][9], in_q[lane], 9'd0};
@@ -238,10 +293,16 @@ module cpr_search #(
         assign rotated_q = q_scaled - q_deficit[GROUP] + i_sine[GROUP];
       end
 
-      always_ff @(posedge gated_clk) begin
-        error_i[lane][phase] <= point_error(rotated_i, in_wide[lane]);
-        error_q[lane][phase] <= point_error(rotated_q, in_wide[lane]);
+      logic signed [7:0] phase_error_i;
+      logic signed [7:0] phase_error_q;
+
+      always_ff @(posedge error_clk) begin
+        phase_error_i <= point_error(rotated_i, in_wide[lane]);
+        phase_error_q <= point_error(rotated_q, in_wide[lane]);
       end
+
+      assign error_i[lane][phase] = phase_error_i;
+      assign error_q[lane][phase] = phase_error_q;
     end
   end
 
@@ -267,18 +328,31 @@ module cpr_search #(
   end
 
   // DISTANCE HISTORY
-  // Odd ages hold the complement, so that each stage loads from the inverted output of the one before.
-  logic [7:0] history [1:8][8][TEST_PHASES];
+  // Each slot has a gate of its own below the unit gate, open for one edge in eight, so that a row is written
+  // once and the other seven slots hold still.
+  logic [7:0] history [8][8][TEST_PHASES];
 
-  always_ff @(posedge gated_clk) begin
-    for (int lane = 0; lane < 8; lane++) begin
-      for (int phase = 0; phase < TEST_PHASES; phase++) begin
-        history[1][lane][phase] <= ~distance[lane][phase];
-        for (int age = 2; age <= 8; age++) begin
-          history[age][lane][phase] <= ~history[age-1][lane][phase];
+  for (genvar slot = 0; slot < 8; slot++) begin : g_history
+    logic slot_clk;
+
+    cpr_clock_gate u_slot_gate (
+      .clk       (gated_clk),
+      .enable    (write_select[slot]),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    logic [7:0] row [8][TEST_PHASES];
+
+    always_ff @(posedge slot_clk) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        for (int phase = 0; phase < TEST_PHASES; phase++) begin
+          row[lane][phase] <= distance[lane][phase];
         end
       end
     end
+
+    assign history[slot] = row;
   end
 
   // TRAILING TERMS AND PAIR SUMS
@@ -290,13 +364,9 @@ module cpr_search #(
   for (genvar lane = 0; lane < 8; lane++) begin : g_trailing
     for (genvar phase = 0; phase < TEST_PHASES; phase++) begin : g_phase
       always_comb begin
-        trailing_source[lane][phase] = {8{tap_select[lane][0]}} & distance[lane][phase];
-        for (int age = 1; age <= 8; age++) begin
-          if (age % 2 == 1) begin
-            trailing_source[lane][phase] |= {8{tap_select[lane][age]}} & ~history[age][lane][phase];
-          end else begin
-            trailing_source[lane][phase] |= {8{tap_select[lane][age]}} & history[age][lane][phase];
-          end
+        trailing_source[lane][phase] = {8{current_select[lane]}} & distance[lane][phase];
+        for (int slot = 0; slot < 8; slot++) begin
+          trailing_source[lane][phase] |= {8{slot_select[lane][slot]}} & history[slot][lane][phase];
         end
       end
 
