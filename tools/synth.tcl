@@ -11,6 +11,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 set_dont_use $synth_dont_use
+unset_dont_use $clock_gate_cell
 set_tie_cells -high $tie_high -low $tie_low -per_port
 
 # DESIGN
@@ -28,6 +29,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+
+# CLOCK GATING
+set_clock_gating -cells $clock_gate_cell -min_bits [lindex $clock_gate_bits 0] -max_bits [lindex $clock_gate_bits 1]
 
 # SYNTHESIS
 # A higher price on leakage keeps SLVT under its cap of cells; the mix is counted after every run.
