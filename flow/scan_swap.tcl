@@ -45,5 +45,36 @@ if {$plain > 0} {
 }
 puts "SCAN swapped $swapped flip-flops"
 
+# CLOCK GATE TEST PINS
+# Synthesis ties the test pin of each clock gate that it infers low. Every such pin moves to scan_en, so
+# that shift mode opens every gate, and a tie cell left without a load goes.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_pin [$inst findITerm SE]
+  set tie_net [$test_pin getNet]
+  if {$tie_net eq $scan_enable} continue
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr moved
+  if {$tie_net eq "NULL"} continue
+  set loads [lmap iterm [$tie_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] == 0 && [llength [$tie_net getBTerms]] == 0} {
+    foreach iterm [$tie_net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $tie_net
+  }
+}
+set open_gates [llength [lmap inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[[$inst findITerm SE] getNet] eq $scan_enable} continue
+  set inst
+}]]
+if {$open_gates > 0} {
+  error "$open_gates clock gates have a test pin off scan_en"
+}
+puts "SCAN moved the test pins of $moved clock gates to scan_en"
+
 connect_supplies
 save_stage 4_scan

@@ -45,6 +45,11 @@ set layer_adjustment 0.25
 # twin, and synthesis may map only to DFFHQN, which the scan swap turns into SDFH.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *DC_ASAP7*}
 set synth_dont_use [concat $dont_use_cells {SDF* ICG*}]
+# Synthesis turns every register enable that 8 to 48 bits share into a clock gate of this cell, which the
+# scan stage then opens in shift mode. Smaller sets keep their multiplexers, because the gate's own clock
+# pin costs about as much as five registers.
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set clock_gate_bits {8 48}
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 
