@@ -3,47 +3,9 @@ source [file dirname [info script]]/common.tcl
 open_stage 5_place
 set block [ord::get_db_block]
 
-# Leaf nets of the tree below a net: those that reach register clock pins.
-proc leaf_nets {root} {
-  set leaves {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend nets [$out getNet]
-          }
-        }
-      } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-        incr registers
-      }
-    }
-    if {$registers} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-proc driver_distance {net x y} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] found dx dy
-      return [expr {abs($dx - $x) + abs($dy - $y)}]
-    }
-  }
-  return 1e12
-}
-
 # MACRO CLOCK PINS
-# The tree builder would give the register files a tree of their own, clocked well before their flops.
-# Their clock pins are taken off for the build and fed afterwards from the register tree of the same clock.
+# The tree builder would give the register files a tree of their own, apart from their flops.
+# Their clock pins are taken off for the build and fed afterwards from the root of their own gated clock.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -132,8 +94,10 @@ dict for {key gates} $unit_gates {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size
 
 # MACRO CLOCK BUFFERS
-# A macro clock pin loads 25 fF, so each register file gets a buffer of its own at its pin edge, fed from
-# the nearest leaf net of its clock.
+# A macro clock pin loads 25 fF, so each register file gets a buffer of its own at its pin edge. The buffer
+# hangs on the net that the pin had, ahead of the tree built below it, so that the register file is clocked
+# no later than the flops that drive its inputs. Their 50 ps of hold then costs fewer delay buffers, and the
+# read path, whose slack is over 350 ps, can spare the earlier edge.
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set macro_drivers {}
 foreach pair $macro_clock_pins {
@@ -141,16 +105,11 @@ foreach pair $macro_clock_pins {
   set inst [$iterm getInst]
   if {![dict exists $macro_drivers $inst]} {
     lassign [$iterm getAvgXY] found x y
-    set leaves [leaf_nets $root]
-    if {![llength $leaves]} {
-      set leaves [list $root]
-    }
-    set nearest [lindex [lsort -real -index 1 [lmap net $leaves { list $net [driver_distance $net $x $y] }]] 0 0]
     set name [$inst getName]
     set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $nearest
+    [$buffer findITerm A] connect $root
     [$buffer findITerm Y] connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
