@@ -322,6 +322,22 @@ trusted again. A unit's gate enable is registered and comes from the valid flag 
 opens in time for the first row after a gap. Gating is invisible at the ports: the outputs are exactly those of an
 ungated design.
 
+Below the unit gates, registers that hold their value in most cycles are gated too:
+
+- The search array keeps the last eight rows of distances in a ring of eight slots, one slot written at each edge of
+  its unit clock. Each slot has its own gate, enabled by a registered one-hot write pointer, so that seven of the
+  eight slots hold still. The pointer steps only on edges that the unit gate passes, so a slot written a edges ago
+  is read exactly as the shift register of the same depth would give it.
+- Each lane of the search array has a gate for its symbol registers, which opens only for a valid 16QAM or 64QAM
+  symbol, and a gate below the unit gate for its error registers, enabled by the registered flag of that symbol. A
+  QPSK lane adds zero to every window sum, so its symbol and errors are never read while they hold.
+- Synthesis turns every register enable that 8 to 48 bits share into a clock gate (the anchor's window buffer, the
+  slip corrector's decision queue, the configuration sets and words, the slot sequencer's tag row and a few
+  counters). Such a register loads exactly when its enable is true, as in the RTL.
+
+Every gate, unit-level or not, takes scan_en on its test pin, so shift mode opens them all. The scan stage of the
+flow connects the test pins of the gates that synthesis adds.
+
 Idle means eq_valid low. The standard cells' power when idle must be at most 15% of their power at full load, at
 the typical corner.
 

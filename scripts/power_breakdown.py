@@ -10,7 +10,7 @@ from collections import defaultdict
 from pathlib import Path
 
 import simulation
-from idle_power import ACTIVITY_SCOPE, PowerError, layout_kind, read_activity, read_annotation, read_power, \
+from idle_power import ACTIVITY_SCOPE, PowerError, layout_kind, pin_bits, read_activity, read_annotation, read_power, \
     wrapper, write_saif
 from netlist import NetlistError, net_name, parse, top_module
 from simulation import ROOT, SimulationError
@@ -43,9 +43,12 @@ def unit_of(name):
 def search_place(name):
     """(lane, phase) of a search array register, each None where the register serves all of them."""
     body = name[len("u_search."):]
-    minimum = re.match(r"^g_minimum\[(\d+)\]\.", body)
-    if minimum:
-        return (int(minimum.group(1)), None)
+    per_lane = re.match(r"^g_(?:input|rotate|minimum)\[(\d+)\]\.(?:g_phase\[(\d+)\]\.)?", body)
+    if per_lane:
+        return (int(per_lane.group(1)), int(per_lane.group(2)) if per_lane.group(2) else None)
+    slot = re.match(r"^g_history\[\d+\]\.row\[(\d+)\]\[(\d+)\]", body)
+    if slot:
+        return (int(slot.group(1)), int(slot.group(2)))
     match = re.match(r"^(\w+)((?:\[\d+\])*)", body)
     fields = SEARCH_INDEX.get(match.group(1)) if match else None
     if fields is None:
@@ -86,13 +89,13 @@ def owners(top, rows):
     outputs = defaultdict(list)
     for instance in top.instances:
         for pin, expression in instance.pins.items():
-            net = net_name(expression)
-            if net is None:
-                continue
-            if pin in OUTPUT_PINS:
-                outputs[instance.name].append(net)
-            else:
-                loads[net].append(instance.name)
+            for _, net in pin_bits(expression, pin):
+                if net in ("0", "1"):
+                    continue
+                if pin in OUTPUT_PINS or pin.endswith("_out"):
+                    outputs[instance.name].append(net)
+                else:
+                    loads[net].append(instance.name)
     resolved = {}
     visiting = set()
 
