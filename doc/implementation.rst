@@ -100,9 +100,13 @@ Clock tree
 There is one clock. Clock gates are instantiated through ``cpr_clock_gate`` in every unit and every line, and the
 input register has its own gate at the west pins. The flow builds one tree from the clk_core pin with BUFx12 to
 BUFx4 buffers, clusters of 24 sinks, and wires estimated on M5. The register files' clock pins are taken off for the
-build and fed afterwards from the register tree, each through a buffer of its own at its pin edge, so that they
-are not clocked ahead of the flops that feed them. After the tree the constraints are read again, because the
-port budgets count from the mean clock arrival, and timing is repaired with a hold margin of 10 ps.
+build, so that the builder does not give them a tree of their own. Afterwards each is fed through a buffer of its
+own at its pin edge from the root of its line's gated clock, ahead of the tree built below it. In release 1.0 the
+buffer hung on the nearest leaf net, and the register files were clocked about 54 ps after the flops that drive
+them. Their inputs have 50 ps of hold, so each input carried four delay buffers, which switch with the write data
+at full load. From the root the clock arrives about 30 ps after those flops, and three buffers serve. The read
+path keeps over 350 ps of setup slack. After the tree the constraints are read again, because the port budgets
+count from the mean clock arrival, and timing is repaired with a hold margin of 10 ps.
 
 The search array, the derotator and the slip corrector each have two gates on the clock's own net: the unit gate
 and the gate of the input registers (in the slip corrector, that of its line). Their registers talk to each
