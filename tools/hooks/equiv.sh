@@ -52,8 +52,9 @@ fi
 
 # JOB
 # The control rule is off because with it a routed netlist got no answer in 18 minutes. There is one
-# clock, gated only by the kit's latch-based cells that the RTL instantiates, and every reset is
-# synchronous, so no clock or clear pin can carry a pulse that the RTL lacks.
+# clock, gated only by the kit's latch-based cells, those that the RTL instantiates and those that
+# synthesis adds for register enables, and every reset is synchronous, so no clock or clear pin can
+# carry a pulse that the RTL lacks.
 cat > "$work_dir/job.yaml" <<EOF
 input_paths:
   - ['inputs/ref.v', 'inputs/ref.v.boxes']
