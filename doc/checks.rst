@@ -106,6 +106,29 @@ Idle power
 
 Glitches are not counted, since the nets change at zero delay.
 
+Power breakdown
+~~~~~~~~~~~~~~~
+
+``scripts/power_breakdown.py --def LAYOUT [--test CASE]`` shows where the standard-cell power of a case goes. It
+judges no limit. It runs the case on the layout's netlist as the idle power check does, takes the load window that
+the bench prints (load_start_ns to load_end_ns, the workload by default), and reports power at TT with parasitics
+extracted from the layout:
+
+- by kind: clock tree buffers and gates, register clock pins, register data and internal power, combinational
+  cells and leakage
+- by unit, with each unit's registers and their mean output toggles per cycle
+- across the search array, by lane and by test phase
+- for each register file
+
+A cell counts to the unit in its name, or else to the units of the cells that it drives, and to ``shared`` where
+those are several. For a case that prints no load window, ``--load-rows FIRST END LATENCY`` gives it in input rows.
+The report goes to ``build/checks/power_breakdown.txt``, or another name given with ``--name``.
+
+Only a routed layout is read, since a placed one has no wires to extract. On the placed layout of the build of
+commit 1ffef49 (``5_place.def``) the script stopped with "is not routed" and exit 2. It also exits with 2 when the
+bench fails on the netlist, when fewer than 95% of the pins have activity, and when the instances add up to more
+than 1% away from the timer's total.
+
 Layout measures
 ~~~~~~~~~~~~~~~
 
@@ -205,3 +228,20 @@ scan_out[15] renamed scan_out[16] in the     ORD-2001 and ORD-2002, and the pin 
 abstract
 the FF timing model cut off at half length   STA-0164 syntax error, which stops both FF sessions
 ===========================================  ====================================================================
+
+Views against the block
+-----------------------
+
+``make views-compare`` runs ``scripts/views_compare.py`` on ``build/views`` and writes its table to
+``build/views/compare.txt``, from which the integration notes take the section "Timing models against the block".
+For one port of each group (eq in, dm out, cfg in and out in func mode, scan in and out in shift mode) it reads the
+setup and hold or the clock-to-output of the SS and FF models, and times the same port on the block in four timing
+sessions, one for each corner and mode, with and without the derates. The port is the group's worst in the SS model
+unless ``--port GROUP=PORT`` names one. Slews are 20 ps and the output load 5 fF, in the model and in the sessions.
+The table gives each figure of the model, of the block and their difference, and judges no limit.
+
+The script writes no table and exits with 2 when a model lacks the port or one of its arcs, when a line of a
+session's output is not understood or a figure is missing, and when a session fails or runs past its time-out.
+``tests/cases/views_bad/gen_views_compare_bad.py`` writes a copy of the views, with the SS model's hold arcs of the
+16 scan inputs taken out, to ``build/views/bad_compare/``. On such a copy of the release 1.0 views the script
+stopped with "cpr_ss.lib: scan_in[14] has no hold arc" and exit 2.
