@@ -14,3 +14,6 @@ unit_gate_tree,2026-12-24,edd5c13,clock tree,-4.19,-22.5,3.51,,,16326,
 final_check_1_0,2026-12-24,02a47c5,final timing of release 1.0 (check fails),-0.38,-0.38,9.75,,0,16426,99937
 final_modes_first,2026-12-24,edd5c13+,final timing (check fails),-0.53,,10.42,,0,16522,
 final_modes,2026-12-24,970bd83,GDS,3.38,0,10.46,3,0,16532,101150
+power_breakdown_1_0,2026-12-24,be5062f,power of the 1.0 ECO database (no build),0.79,0,10.9,,,16426,99937
+power_trial,2026-12-24,be5062f+,GDS and ECO,8.18,0,11.34,3,0,15921,92909
+power_lanes,2026-12-24,1ffef49,GDS and ECO,10.81,0,11.73,8,0,15875,92531
