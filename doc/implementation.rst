@@ -24,7 +24,8 @@ die                                      219.024 x 111.780 um, 24,482.5 um2
 =======================================  ================
 
 The floorplan stage prints the starting utilization that a netlist gives in this outline (61.9% for the frozen
-netlist) and stops above 64%. Taps, scan flops, timing repair and the clock tree take the utilization of cells,
+netlist of release 1.0, 58.9% for that of release 1.1, whose gated enables lost their multiplexers) and stops
+above 64%. Taps, scan flops, timing repair and the clock tree take the utilization of cells,
 taps and macros to about 72% by the end of routing.
 
 Floorplan
@@ -97,8 +98,9 @@ part of which is the run-to-run spread of placement and routing.
 Clock tree
 ----------
 
-There is one clock. Clock gates are instantiated through ``cpr_clock_gate`` in every unit and every line, and the
-input register has its own gate at the west pins. The flow builds one tree from the clk_core pin with BUFx12 to
+There is one clock. Clock gates are instantiated through ``cpr_clock_gate`` in every unit and every line, the
+input register has its own gate at the west pins, and the search array has gates for its history slots and lanes.
+Synthesis adds a gate for every register enable that 8 to 48 bits share (the Power section). The flow builds one tree from the clk_core pin with BUFx12 to
 BUFx4 buffers, clusters of 24 sinks, and wires estimated on M5. The register files' clock pins are taken off for the
 build, so that the builder does not give them a tree of their own. Afterwards each is fed through a buffer of its
 own at its pin edge from the root of its line's gated clock, ahead of the tree built below it. In release 1.0 the
@@ -192,6 +194,40 @@ LVT share of cells                  28.3%     23.6%
 SLVT share of cells                 22.9%     12.1%
 standard-cell leakage at TT         0.258 mW  0.166 mW
 standard-cell leakage at SS         1.719 mW  1.158 mW
-setup slack, func at SS (sign-off)  SETUPF    SETUPE
-hold slack, FF (sign-off)           HOLDF     HOLDE
+setup slack, func at SS (sign-off)  +0.86 ps  +0.79 ps
+hold slack, FF (sign-off)           +10.4 ps  +10.9 ps
 ==================================  ========  ========
+
+These are the figures of release 1.0. On the layout of release 1.1 the ECO swapped SLVT from 23.6% to 12.2% of the
+cells and RVT from 47.1% to 61.9% (run ``power_lanes``), and the release record gives its sign-off figures.
+
+Power
+-----
+
+We measure the standard cells' power at full load at TT with ``scripts/power_breakdown.py``: the routed netlist
+runs the workload case of the testbench, the activity of every net in the load window goes to the timer, and
+parasitics are extracted from the layout. The window and the method are those of the idle power check. The
+register files are left out of the target (their Liberty gives 7.6 mW each at any enable).
+
+In release 1.0 (67.26 mW) the registers' clock pins took 32%, the clock tree 14%, the registers' data 20% and the
+combinational logic 34%. About 4,700 registers loaded on a small share of the edges but were clocked on all of
+them. Release 1.1 gates them:
+
+=====================================================  =========================================  =========
+change                                                 where                                      saved
+=====================================================  =========================================  =========
+history ring of eight slots, each with its own gate    search array, 2,048 registers              3.5 mW
+gates from synthesis on enables of 8 to 48 bits        anchor window buffer, slip queue,          5.0 mW
+(153 gates for 3,536 bits)                             configuration sets
+lane gates on symbol and error registers               search array, QPSK lanes                   2.2 mW
+register file clock from the root of its gated clock   hold buffers on the file inputs            0.5 mW
+=====================================================  =========================================  =========
+
+The savings are read from the unit rows of the breakdowns before and after, so they overlap a little with the
+clock tree's own share, which fell from 9.2 to 7.4 mW. With the Vt recovery the workload draws 54.44 mW (19% below
+release 1.0) and the qam64 case 57.15 mW against 69.75 mW. The records of the breakdown of release 1.0 and of
+the power recovery in ``runs/`` give the tables and the runs. The gates are described in the specification's
+gating section, and each takes scan_en on its test pin.
+
+The interpolator (10.7 mW) and the derotator (4.6 mW) load every register on every valid row and were not changed.
+
