@@ -186,3 +186,37 @@ reviewed in the same way before the RTL was written.
      - low
      - The unwrap flags when it has seen a valid window, and the interpolator takes D- = 0 before that.
      - bench run ``windows`` (M = 0)
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was reviewed after its sign-off. These findings were fixed in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The flow's own routed setup slack at SS was -0.38 ps where sign-off read +0.86 ps, so the block passed on a
+       difference between two timers.
+     - medium
+     - The final stage times both of sign-off's modes and fails on negative setup or hold in either, and the
+       routed repair aims 3 ps above zero, once more with scan_en held at 0.
+     - records of the final mode check and of the release 1.1 run
+   * - V2
+     - The search array's worst paths launched under the input gate, one buffer below the root, and were captured
+       under the unit gate on the root buffer, so about 27 ps of the period went to skew and derate.
+     - medium
+     - The gates on the clock's own net of each unit are placed together and driven by one buffer of their own.
+     - record of the unit gate tree (credit 8.8 to 15.2 ps, loss 30 to 21 ps after the tree)
+   * - V3
+     - The timing models were compared with the block on one path of the first views only.
+     - low
+     - ``make views-compare`` compares one port of each group at SS and FF, and the integration notes give the
+       table.
+     - views of release 1.1, the integration notes' Views section
