@@ -15,6 +15,15 @@ The qam64 configuration has 10 of 12 slots at 64QAM, the heaviest mix of the cas
     python3 scripts/power_breakdown.py --def build/eco/10_eco.def
     python3 scripts/power_breakdown.py --def build/eco/10_eco.def --test qam64 --load-rows 69 569 106
 
+The timer's own report of the workload window (W)::
+
+    Group                    Internal    Switching      Leakage        Total
+    Sequential           3.236023e-02 2.658767e-03 5.131426e-05 3.507032e-02  25.7%
+    Combinational        1.178024e-02 1.109813e-02 1.261690e-04 2.300453e-02  16.8%
+    Clock                3.253604e-03 5.926162e-03 1.874068e-06 9.181640e-03   6.7%
+    Macro                6.829337e-02 0.000000e+00 1.160100e-03 6.945347e-02  50.8%
+    Total                1.156865e-01 1.968278e-02 1.339529e-03 1.367089e-01 100.0%
+
 Kinds
 -----
 

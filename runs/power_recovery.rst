@@ -47,6 +47,21 @@ leakage                        0.179     0.167           0.179
 standard cells                 67.255    56.897          54.437
 =============================  ========  ==============  ==============
 
+The timer's own report of the workload window on the ``power_lanes`` ECO database (W)::
+
+    Group                    Internal    Switching      Leakage        Total
+    Sequential           2.349289e-02 2.295888e-03 5.400252e-05 2.584278e-02  20.9%
+    Combinational        1.062285e-02 1.041346e-02 1.158607e-04 2.115217e-02  17.1%
+    Clock                3.014922e-03 4.417270e-03 8.961814e-06 7.441154e-03   6.0%
+    Macro                6.829337e-02 0.000000e+00 1.160100e-03 6.945347e-02  56.1%
+    Total                1.054249e-01 1.712629e-02 1.338969e-03 1.238902e-01 100.0%
+
+``make eco-checks`` on the same database, the script and window of release 1.0's figure::
+
+    load: standard cells 54.437 mW, macros 69.453 mW (left out), activity on 100.0% of pins
+    idle: standard cells 1.937 mW, macros 1.160 mW (left out), activity on 100.0% of pins
+    idle over load 3.6% against 15%, parasitics extracted from the routed layout
+
 By unit, from release 1.0 to ``power_lanes``: the search array fell from 21.07 to 15.36 mW (its clock pins from
 6.56 to 3.76, and lanes 0 and 4 from 2.03 and 2.08 to about 0.5 mW each), the anchor estimator from 11.57 to 8.47,
 the configuration decoder from 1.38 to 0.38 and the slip corrector from 3.98 to 3.05 mW. The lines' hold buffers
