@@ -7,17 +7,23 @@ inside and its supplies on M9 straps. Symbols enter on the west edge and leave o
 channel enters and leaves on the north edge, so slices can be chained north to north. What the ports do is in the
 interface notes (Rousay-CPR interface), and the arithmetic in the specification (Rousay-CPR specification).
 
-The figures in these notes come from the views of the Vt-recovered database (``build/eco/10_eco``), made by
-``make eco``, ``make views`` and ``make views-figures`` at commit ee1717a on the layout of commit c750c33, which the
-whole sign-off run judged.
+This is release 1.1, a power recovery of release 1.0. Ports, pins, outline, function and latency are those of
+release 1.0, and the clock gates that it adds are described in the implementation notes (Rousay-CPR
+implementation, Power).
+
+The view figures in these notes come from the Vt-recovered database of release 1.1, which two runs built byte for
+byte alike: run ``power_lanes``, a build of the design of commit 1ffef49, and the release run of commit f33a695.
+``make views``, ``make views-compare`` and ``make views-figures`` wrote the views and their figures from that
+database in run ``power_lanes``.
 
 Views
 -----
 
 ``make views`` writes the views to ``build/views/`` from the Vt-recovered database (``VIEWS_SOURCE``, by default
 ``build/eco/10_eco``) and the GDS beside it, and then reads them back in fresh timing sessions (Project checks,
-Views read-back). Writing and reading every view took 155 s on this machine, and 326 s with the figures, from an empty folder, while a whole sign-off run shared the machine,
-with each router session on 4 threads and the four read-back sessions on one thread each.
+Views read-back). In run ``power_lanes``, writing and reading back every view took 144 s, the model comparison
+3.0 minutes and the figures 106 s, while another build shared the machine. Each router session ran on 4 threads
+and each of the four read-back sessions on one.
 
 =====================  =========================================================================================
 view                   content
@@ -40,7 +46,7 @@ capacitances.
 
 The SDC views source no file. The port budgets are written against the clock pin of the register whose arrival lies
 nearest the mean arrival of all flops at both corners. That register is found again whenever the views are written,
-and in the 1.0 views it is ``u_search.prefix[5][1][1]$_DFF_P_``. The reasons for the exceptions stand in
+and in the 1.1 views it is ``u_slip.queue[35][4]$_DFFE_PP_``. The reasons for the exceptions stand in
 ``constraints/cpr_func.sdc`` and ``constraints/cpr_shift.sdc``, from which the views are written.
 
 The timing models are written from the functional constraints without the port drivers
@@ -67,58 +73,53 @@ the clocks. The scan ports are timed in shift mode, where they have their budget
 The block column is timed with the constraints' 5% derates and the underated column without them. Each difference
 is the model less the block. Times are in ps.
 
-=============  =====  ======  ==========  =====  =====  ==========  =========  ==========
-port           mode   corner  arc         model  block  difference  underated  difference
-=============  =====  ======  ==========  =====  =====  ==========  =========  ==========
-eq_valid       func   SS      setup       34.2   34.2   +0.0        25.2       +9.0
-eq_valid       func   SS      hold        113.8  113.9  +0.0        99.1       +14.7
-eq_valid       func   FF      setup       14.1   14.2   -0.1        8.5        +5.6
-eq_valid       func   FF      hold        72.4   72.4   +0.0        63.8       +8.6
-dm_pilot[4]    func   SS      output max  429.9  451.3  -21.4       429.8      +0.0
-dm_pilot[4]    func   SS      output min  396.8  377.2  +19.6       397.1      -0.2
-dm_pilot[4]    func   FF      output max  223.0  233.9  -10.9       222.8      +0.2
-dm_pilot[4]    func   FF      output min  213.1  202.5  +10.6       213.1      +0.0
-cfg_in_valid   func   SS      setup       61.2   61.1   +0.1        41.8       +19.4
-cfg_in_valid   func   SS      hold        124.1  117.8  +6.2        103.2      +20.9
-cfg_in_valid   func   FF      setup       23.7   23.7   +0.0        12.4       +11.3
-cfg_in_valid   func   FF      hold        77.7   74.9   +2.9        66.1       +11.7
-cfg_out_valid  func   SS      output max  377.8  396.7  -18.9       377.8      +0.0
-cfg_out_valid  func   SS      output min  346.3  329.2  +17.1       346.6      -0.2
-cfg_out_valid  func   FF      output max  203.1  212.9  -9.9        202.8      +0.3
-cfg_out_valid  func   FF      output min  191.2  181.6  +9.6        191.1      +0.0
-scan_in[14]    shift  SS      setup       103.1  103.1  +0.0        82.3       +20.8
-scan_in[14]    shift  SS      hold        0.0    -0.1   +0.1        -21.7      +21.7
-scan_in[14]    shift  FF      setup       24.4   24.5   -0.1        13.3       +11.1
-scan_in[14]    shift  FF      hold        26.5   26.4   +0.1        15.0       +11.5
-scan_out[0]    shift  SS      output max  478.1  502.0  -23.9       478.1      +0.0
-scan_out[0]    shift  SS      output min  453.0  430.6  +22.3       453.3      -0.3
-scan_out[0]    shift  FF      output max  253.6  266.0  -12.4       253.3      +0.3
-scan_out[0]    shift  FF      output min  241.5  229.4  +12.1       241.5      +0.0
-=============  =====  ======  ==========  =====  =====  ==========  =========  ==========
+============  =====  ======  ==========  =====  =====  ==========  =========  ==========
+port          mode   corner  arc         model  block  difference  underated  difference
+============  =====  ======  ==========  =====  =====  ==========  =========  ==========
+eq_valid      func   SS      setup       10.2   10.1   +0.0        -0.6       +10.7
+eq_valid      func   SS      hold        146.4  146.4  +0.0        129.8      +16.6
+eq_valid      func   FF      setup       2.4    2.5    -0.1        -4.0       +6.4
+eq_valid      func   FF      hold        88.7   88.7   +0.1        79.1       +9.7
+dm_data[141]  func   SS      output max  444.7  466.6  -21.9       444.4      +0.3
+dm_data[141]  func   SS      output min  421.8  401.1  +20.7       422.2      -0.4
+dm_data[141]  func   FF      output max  232.7  244.3  -11.6       232.7      +0.0
+dm_data[141]  func   FF      output min  222.9  211.8  +11.1       222.9      +0.0
+cfg_in_valid  func   SS      setup       13.6   13.5   +0.0        -7.1       +20.7
+cfg_in_valid  func   SS      hold        156.1  156.1  +0.0        138.8      +17.4
+cfg_in_valid  func   FF      setup       4.2    4.2    +0.0        -7.7       +11.9
+cfg_in_valid  func   FF      hold        90.8   90.8   +0.1        80.8       +10.0
+cfg_in_ready  func   SS      output max  416.7  437.5  -20.8       416.7      +0.0
+cfg_in_ready  func   SS      output min  386.6  367.3  +19.3       386.6      +0.0
+cfg_in_ready  func   FF      output max  218.2  229.0  -10.8       218.1      +0.1
+cfg_in_ready  func   FF      output min  207.6  197.2  +10.4       207.6      +0.0
+scan_in[9]    shift  SS      setup       7.7    7.7    +0.0        -15.3      +23.0
+scan_in[9]    shift  SS      hold        91.3   91.4   -0.1        69.7       +21.6
+scan_in[9]    shift  FF      setup       -20.7  -20.7  +0.0        -32.9      +12.2
+scan_in[9]    shift  FF      hold        69.8   69.8   +0.0        57.4       +12.4
+scan_out[0]   shift  SS      output max  547.9  575.4  -27.6       548.0      -0.2
+scan_out[0]   shift  SS      output min  516.1  490.8  +25.3       516.6      -0.5
+scan_out[0]   shift  FF      output max  277.9  291.8  -13.8       277.9      +0.1
+scan_out[0]   shift  FF      output min  269.2  255.9  +13.3       269.4      -0.2
+============  =====  ======  ==========  =====  =====  ==========  =========  ==========
 
-These figures come from ``make views-compare`` at commit f30d6aa on the release 1.0 views, which ``make views`` wrote
-at commit ee1717a from the Vt-recovered database of the layout of commit c750c33. They stand until the command is
-run on the current views. It writes the table in this form to ``build/views/compare.txt``. The four sessions took
-3.7 minutes, two at a time.
+The table is the one that ``make views-compare`` wrote to ``build/views/compare.txt`` in run ``power_lanes``, on
+the release 1.1 views described above. The four sessions took 3.0 minutes, two at a time.
 
-- The models' setup and hold include the block's derates and match the derated block within 0.1 ps. The one
-  exception is the hold of cfg_in_valid, which the model gives 6.2 ps (SS) and 2.9 ps (FF) above the block's own
-  worst path. That errs on the safe side, since the top is asked to hold the input longer than the block needs,
-  and we have not traced its cause.
-- The models' clock-to-output carries no derate and matches the underated block within 0.3 ps. The 10 to 24 ps
+- The models' setup and hold include the block's derates and match the derated block within 0.1 ps at every port
+  and corner. In the release 1.0 views the hold of cfg_in_valid was the exception, 6.2 ps (SS) and 2.9 ps (FF)
+  above the block's own worst path. In the 1.1 views it differs by +0.0 ps (SS) and +0.1 ps (FF). We have not
+  traced the cause of the old difference.
+- The models' clock-to-output carries no derate and matches the underated block within 0.5 ps. The 10 to 28 ps
   between the model and the derated block is that derate, which the top adds.
 - The models are written in func mode, with scan_en held at 0, yet the scan ports' arcs match the shift-mode timing
   of the block.
 
-We also read the SS model in a scratch timing session of a small wrapper around the block, with clocks propagated
-and the top's 5% derates. The clock-to-output of scan_out[0] became 502.0 ps, the derated block's figure, while the
-setup and hold of cfg_in_valid stayed at 61.2 and 124.1 ps, since a derate of cell and net delays does not reach a
-timing check. With the top's own derate, the models therefore give the block's derated timing, and the derate
-counts once, as in flat timing.
-
-Before commit ea4f6b0, ``make views-figures`` read the models' output tables at 5 fF alone, without the pin's own
-capacitance. The models' clock-to-output in Interface timing below is therefore up to 3.6 ps low until those figures
-are made again.
+On the release 1.0 views we also read the SS model in a scratch timing session of a small wrapper around the
+block, with clocks propagated and the top's 5% derates. The clock-to-output of scan_out[0] became 502.0 ps, the
+derated block's figure, while the setup and hold of cfg_in_valid stayed at 61.2 and 124.1 ps, since a derate of cell
+and net delays does not reach a timing check. With the top's own derate, the models therefore give the block's
+derated timing, and the derate counts once, as in flat timing. The 1.1 models are written by the same script from
+the same constraints, and the table above shows the same split between checks and clock-to-output.
 
 The script stops with exit 2 and writes no table when a model lacks the port or one of its arcs, when a line of a
 session's output is not understood or a figure is missing, and when a session fails or runs past its time-out.
@@ -157,53 +158,71 @@ Clock
 
 clk_core has one tree, which starts at the pin. The port registers are the flops on a timed path from or to a
 port of the group. The table gives their clock arrival from a timing session on the views, with the SDC's driver
-on clk_core, and the largest distance of any of them from the mean arrival of all 14,858 flops, which must stay
-within 30 ps at every corner. Times are in ps.
+on clk_core, and the largest distance of any of them from the mean arrival of all 14,869 flops. The project's
+layout measures hold that distance within 30 ps at every corner (Project checks, Layout measures). Times are in
+ps.
 
 ======  ===========  ======  =====  =====  =====================
 corner  registers    flops   min    max    largest off the mean
 ======  ===========  ======  =====  =====  =====================
-SS      all flops    14,858  216.7  236.8  mean 224.7
-SS      eq_in        162     222.1  231.3  6.6
-SS      cfg_in       103     218.6  221.1  6.1
-SS      dm_out       186     219.7  225.8  5.0
-SS      cfg_out      34      218.6  221.1  6.1
-FF      all flops    14,858  117.6  136.9  mean 127.6
-FF      eq_in        162     124.8  132.0  4.4
-FF      cfg_in       103     119.8  127.5  7.8
-FF      dm_out       186     125.2  130.5  3.0
-FF      cfg_out      34      119.8  127.4  7.8
+SS      all flops    14,869  250.1  296.5  mean 261.5
+SS      eq_in        162     250.1  264.9  11.4
+SS      cfg_in       71      253.2  266.0  8.3
+SS      dm_out       186     263.2  267.8  6.4
+SS      cfg_out      34      258.3  266.0  4.5
+FF      all flops    14,869  137.7  163.7  mean 147.3
+FF      eq_in        162     139.5  148.2  7.8
+FF      cfg_in       71      137.9  145.5  9.4
+FF      dm_out       186     146.5  151.4  4.1
+FF      cfg_out      34      141.7  145.5  5.6
 ======  ===========  ======  =====  =====  =====================
 
-The arrival at the reference pin of the SDC views is 224.7 ps at SS and 127.8 ps at FF. The timing models give the
+These are the figures of ``make views-figures`` in run ``power_lanes``. Sign-off's clock check counts the
+registers at the scan ports as well, 478 port registers in all, and holds them within 5% of the period (35.45 ps)
+in func mode. Its figures for release 1.1 come from the frozen layout of run ``power_lanes``, whose clock tree the
+Vt recovery keeps, and those for release 1.0 from its whole sign-off run. Times are in ps.
+
+======  ==================  ========  =====================  =====================
+corner  1.1 worst arrival   1.1 mean  1.1 largest off mean   1.0 largest off mean
+======  ==================  ========  =====================  =====================
+SS      297.2               263.7     33.5                   9.7
+TT      210.7               189.8     20.9                   6.2
+FF      162.3               148.8     13.6                   7.3
+======  ==================  ========  =====================  =====================
+
+At every corner the worst port register of release 1.1 is ``u_anchor_line.held_row[128]``, the last flop of scan
+chain 3. The only port it drives is scan_out[3], which is idle in functional operation. The functional port
+registers stay within the 11.4 ps of the table above.
+
+The arrival at the reference pin of the SDC views is 261.5 ps at SS and 147.4 ps at FF. The timing models give the
 insertion delay from the pin, without a driver, as the clock tree paths of clk_core. At a clock slew of 20 ps they
-span 181.2 to 284.6 ps at SS and 105.2 to 165.0 ps at FF. Their upper end is set by the register files' clock pins,
-which the flop figures above leave out.
+span 211.1 to 271.2 ps at SS and 123.6 to 161.2 ps at FF.
 
 Interface timing
 ----------------
 
 The models' setup and hold are counted from the clock edge at the clk_core pin, and their clock-to-output from the
-same edge, at 20 ps slew on clock and data and 5 fF on the outputs. Each group gives its worst pin. The block's own
-slack comes from the SDC views on the netlist and SPEF, with the budgets, the drivers and the 5% derate. All times
+same edge, at 20 ps slew on clock and data and 5 fF on the outputs besides the pin's own capacitance. Each group
+gives its worst pin. The block's own slack comes from the SDC views on the netlist and SPEF, with the budgets, the
+drivers and the 5% derate. These are the figures of ``make views-figures`` in run ``power_lanes``, and all times
 are in ps.
 
 ======  ==========  =====  =====  ===========  ===========  ===========  ==========
 corner  interface   setup  hold   output min   output max   setup slack  hold slack
 ======  ==========  =====  =====  ===========  ===========  ===========  ==========
-SS      eq_in       34.2   143.4                            118.0        42.5
-SS      cfg_in      61.2   124.1                            7.5          62.6
-SS      dm_out                    320.4        428.5        127.3        120.4
-SS      cfg_out                   317.7        376.4        111.9        118.5
-FF      eq_in       14.1   91.1                             248.8        13.8
-FF      cfg_in      27.4   83.3                             141.8        20.9
-FF      dm_out                    177.7        221.6        260.2        53.3
-FF      cfg_out                   174.4        202.5        211.6        50.7
+SS      eq_in       10.2   159.1                            110.7        60.3
+SS      cfg_in      13.6   167.5                            14.6         50.9
+SS      dm_out                    356.2        444.7        147.8        121.7
+SS      cfg_out                   350.9        416.7        107.0        116.5
+FF      eq_in       2.4    100.6                            242.5        21.5
+FF      cfg_in      4.2    99.5                             138.5        22.8
+FF      dm_out                    195.6        232.7        270.1        52.8
+FF      cfg_out                   190.2        218.2        215.4        47.6
 ======  ==========  =====  =====  ===========  ===========  ===========  ==========
 
 The hold figures are large because the data reach the input flops long before the clock does. An input held until
 the mean arrival at the flops (the budget's minimum delay of 0) meets them at both corners. The tightest interface
-is the configuration input at SS, with 7.5 ps of setup slack against its 390 ps budget.
+is the configuration input at SS, with 14.6 ps of setup slack against its 390 ps budget.
 
 Reset
 -----
@@ -254,11 +273,12 @@ L therefore ranges from 49 to 140 cycles, within the 330 that the slice merge do
 Scan
 ----
 
-The block has full scan in 16 chains of 928 to 929 flops, from scan_in[i] to scan_out[i]. scan_en high selects
-shift mode, in which the clock runs at 100 MHz (10 ns) and every clock gate is open. scan_en must be 0 in
-functional operation, and scan_out has no functional meaning. ASAP7's scan flops have only an inverted output, so
-each chain inverts at every stage, and a bit reaches scan_out inverted or not by the parity of its position in the
-chain. scan_en is buffered as a tree inside the block.
+The block has full scan in 16 chains of 929 to 930 flops, from scan_in[i] to scan_out[i]. scan_en high selects
+shift mode, in which the clock runs at 100 MHz (10 ns) and every clock gate is open. The 153 gates that synthesis
+infers and the search array's history slot and lane gates take scan_en on their test pins like the others. scan_en
+must be 0 in functional operation, and scan_out has no functional meaning. ASAP7's scan flops have only an inverted
+output, so each chain inverts at every stage, and a bit reaches scan_out inverted or not by the parity of its
+position in the chain. scan_en is buffered as a tree inside the block.
 
 The scan ports keep a budget of 3,000 ps in shift mode, and 200 ps in functional mode, where they are idle but
 still wired to the chain ends.
@@ -268,9 +288,10 @@ Supply
 
 VDD and VSS are on twenty M9 straps each, 1.6 um wide, running north to south from y 2.15 to 109.63 um. VDD straps
 stand at x = 6.61 + 10.8k um and VSS straps at x = 4.01 + 10.8k um (left edges, k = 0 to 19). The chip's M9 grid
-continues them, and M8 and M9 carry no signals. At the typical corner and the workload's full load the block draws
-116.2 mW, of which the nine register files take 67.1 mW (their Liberty power plus 2.5 mW each, as sign-off counts
-them), in the whole sign-off run on the layout of commit c750c33.
+continues them, and M8 and M9 carry no signals. Release 1.1 keeps the grid of release 1.0. At the typical corner
+and the workload's full load, release 1.0 drew 116.2 mW in its whole sign-off run on the layout of commit c750c33,
+of which the nine register files took 67.1 mW (their Liberty power plus 2.5 mW each, as sign-off counts them).
+The release run of 1.1 measures its power and IR drop again.
 
 Static IR drop may be at most 2.5% of the supply on each rail, and the drops of the block and the chip grid add.
 The block's own share, fed ideally over its M9 pins, is:
@@ -283,7 +304,29 @@ VSS     1.60% (11.2 mV)        an edge cell at the west edge (2.21, 37.80)   who
 ======  =====================  ============================================  =================================
 
 That leaves the chip's grid 0.89% (6.2 mV) of each rail down to the block's M9 pins. The Vt recovery changes
-no wire and lowers leakage, so the recovered database draws no more.
+no wire and lowers leakage, so the recovered database draws no more. The figures above are those of release 1.0.
+
+Power
+~~~~~
+
+We measure the standard cells' power at full load at TT with ``scripts/power_breakdown.py``, from the activity of
+a bench case in its load window on the Vt-recovered database. Release 1.1 gates the clocks of registers that load
+on few edges (Rousay-CPR implementation, Power). The figures of release 1.1 come from run ``power_lanes`` (Power
+recovery for release 1.1), and those of release 1.0 from the breakdown of release 1.0 (Power breakdown of release
+1.0).
+
+================================  ===========  ===========
+power at TT, full load            release 1.0  release 1.1
+================================  ===========  ===========
+standard cells, workload          67.26 mW     54.44 mW
+standard cells, qam64 case        69.75 mW     57.15 mW
+nine register files               69.45 mW     69.45 mW
+================================  ===========  ===========
+
+Each register file draws 7.59 mW internal and 0.13 mW leakage. Its model gives the same energy on every clock edge
+whatever the read and write enables, so holding an enable low saves nothing. Only a stopped clock saves power,
+and the register files' clocks stop when their line's gate closes. Sign-off's power check counts in its own way,
+and its total is not the sum of these figures.
 
 Register files
 --------------
