@@ -15,7 +15,7 @@ The qam64 configuration has 10 of 12 slots at 64QAM, the heaviest mix of the cas
     python3 scripts/power_breakdown.py --def build/eco/10_eco.def
     python3 scripts/power_breakdown.py --def build/eco/10_eco.def --test qam64 --load-rows 69 569 106
 
-The timer's own report of the workload window (W)::
+The timer's own report of the workload window::
 
     Group                    Internal    Switching      Leakage        Total
     Sequential           3.236023e-02 2.658767e-03 5.131426e-05 3.507032e-02  25.7%

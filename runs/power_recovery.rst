@@ -47,7 +47,7 @@ leakage                        0.179     0.167           0.179
 standard cells                 67.255    56.897          54.437
 =============================  ========  ==============  ==============
 
-The timer's own report of the workload window on the ``power_lanes`` ECO database (W)::
+The timer's own report of the workload window on the ``power_lanes`` ECO database::
 
     Group                    Internal    Switching      Leakage        Total
     Sequential           2.349289e-02 2.295888e-03 5.400252e-05 2.584278e-02  20.9%
