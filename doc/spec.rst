@@ -353,4 +353,6 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit 08ea3ef, after the first routed runs and the whole sign-off run called for no more RTL
-changes. Later changes to ``rtl/`` each give their reason from a report, a review or a failing test.
+changes. Later changes to ``rtl/`` each give their reason from a report, a review or a failing test. Release 1.1
+changed the search array for power (the history ring and the lane gates), each commit citing the row of the power
+breakdown of release 1.0 that it answers. Nothing seen at the ports changed.
