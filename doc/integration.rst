@@ -14,7 +14,8 @@ implementation, Power).
 The view figures in these notes come from the Vt-recovered database of release 1.1, which two runs built byte for
 byte alike: run ``power_lanes``, a build of the design of commit 1ffef49, and the release run of commit f33a695.
 ``make views``, ``make views-compare`` and ``make views-figures`` wrote the views and their figures from that
-database in run ``power_lanes``.
+database in run ``power_lanes``, and again in the release run's checkout, where the read-back check passed and
+the comparison and figures came out the same.
 
 Views
 -----
@@ -291,7 +292,8 @@ stand at x = 6.61 + 10.8k um and VSS straps at x = 4.01 + 10.8k um (left edges, 
 continues them, and M8 and M9 carry no signals. Release 1.1 keeps the grid of release 1.0. At the typical corner
 and the workload's full load, release 1.0 drew 116.2 mW in its whole sign-off run on the layout of commit c750c33,
 of which the nine register files took 67.1 mW (their Liberty power plus 2.5 mW each, as sign-off counts them).
-The release run of 1.1 measures its power and IR drop again.
+The whole sign-off run of release 1.1 read 106.7 mW on the layout of commit f33a695, of which the register files
+took 67.1 mW. Both runs average the workload run, its 900 idle rows included.
 
 Static IR drop may be at most 2.5% of the supply on each rail, and the drops of the block and the chip grid add.
 The block's own share, fed ideally over its M9 pins, is:
@@ -299,12 +301,15 @@ The block's own share, fed ideally over its M9 pins, is:
 ======  =====================  ============================================  =================================
 rail    drop                   worst point                                   run
 ======  =====================  ============================================  =================================
-VDD     1.61% (11.3 mV)        a hold buffer at the west edge (2.40, 40.23)  whole sign-off run, c750c33
-VSS     1.60% (11.2 mV)        an edge cell at the west edge (2.21, 37.80)   whole sign-off run, c750c33
+VDD     1.61% (11.2 mV)        an input buffer at the west edge (2.40,       release 1.1 whole sign-off run
+                               38.07)
+VSS     1.91% (13.4 mV)        an input buffer at the west edge (2.40,       release 1.1 whole sign-off run
+                               37.80)
 ======  =====================  ============================================  =================================
 
-That leaves the chip's grid 0.89% (6.2 mV) of each rail down to the block's M9 pins. The Vt recovery changes
-no wire and lowers leakage, so the recovered database draws no more. The figures above are those of release 1.0.
+That leaves the chip's grid 0.59% (4.1 mV) of the VSS rail and 0.89% (6.2 mV) of the VDD rail down to the block's
+M9 pins. Release 1.0 read 1.61% and 1.60% (layout of commit c750c33). The Vt recovery changes no wire and lowers
+leakage, so the recovered database draws no more.
 
 Power
 ~~~~~
