@@ -17,3 +17,4 @@ final_modes,2026-12-24,970bd83,GDS,3.38,0,10.46,3,0,16532,101150
 power_breakdown_1_0,2026-12-24,be5062f,power of the 1.0 ECO database (no build),0.79,0,10.9,,,16426,99937
 power_trial,2026-12-24,be5062f+,GDS and ECO,8.18,0,11.34,3,0,15921,92909
 power_lanes,2026-12-24,1ffef49,GDS and ECO,10.81,0,11.73,8,0,15875,92531
+release_1_1,2026-12-24,f33a695,make signoff (cpr and cpr_eco whole) on GDS,7.3,0,10.2,8,0,15875,92531
