@@ -36,16 +36,16 @@ clock, on the unit gate tree and routed margin of commits edd5c13 and 970bd83.
 Results
 -------
 
-=============================  ========  ==============  ==============
-workload, mW                   1.0 ECO   power_trial ECO  power_lanes ECO
-=============================  ========  ==============  ==============
-clock tree buffers and gates   9.180     7.382           7.432
-register clock pins            21.387    14.332          14.121
-register data and internal     13.631    11.946          11.668
-combinational                  22.878    23.068          21.036
-leakage                        0.179     0.167           0.179
-standard cells                 67.255    56.897          54.437
-=============================  ========  ==============  ==============
+============================  =======  ===============  ===============
+workload, mW                  1.0 ECO  power_trial ECO  power_lanes ECO
+============================  =======  ===============  ===============
+clock tree buffers and gates  9.180    7.382            7.432
+register clock pins           21.387   14.332           14.121
+register data and internal    13.631   11.946           11.668
+combinational                 22.878   23.068           21.036
+leakage                       0.179    0.167            0.179
+standard cells                67.255   56.897           54.437
+============================  =======  ===============  ===============
 
 The timer's own report of the workload window on the ``power_lanes`` ECO database::
 
