@@ -12,7 +12,7 @@ of the settings) in place of zero.
 Failures
 --------
 
-The check was first run on release 1.0's routed database (``laypnr ... flow/finish.tcl`` on a copy of its
+The check was first run on release 1.0's routed database (the final stage, ``flow/finish.tcl``, on a copy of its
 ``8_droute.odb``), and the stage failed as it should::
 
     MODES 9_final func setup_wns_ss -0.38, func hold_wns_ss 26.66, func hold_wns_ff 9.75, shift setup_wns_ss 160.99, ...
