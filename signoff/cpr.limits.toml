@@ -61,7 +61,9 @@ figure = "bench_latency_cycles"
 max = 330
 
 # OUTLINE
-# 2:1 at 62% starting utilization of the synthesized cells and the nine macros, fixed at RTL freeze.
+# 2:1 at 62% starting utilization of the synthesized cells and the nine macros. Release 1.2 takes the outline
+# that this rule gives the netlist of release 1.1 (58.9% of the release 1.0 outline): about 213.8 x 109.1 um,
+# 23,330 um2, with the same core margin. Releases 1.0 and 1.1 were held to at most 24,500 um2.
 [[goal]]
 figure = "die_area_um2"
-max = 24500
+max = 23400
