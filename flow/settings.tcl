@@ -54,12 +54,12 @@ set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 
 # FLOORPLAN
-# The outline is fixed at the figures that the frozen netlist gave: its 12,038.6 um2 of cells and the
-# 2,247.2 um2 of the nine register files at 62% starting utilization, in a 2:1 outline, rounded up to the
-# site width and the row height. The die is 219.024 x 111.780 um (24,482.5 um2). The floorplan stage prints
-# the starting utilization that a netlist gives in this outline and stops above max_start_utilization.
-set core_width 214.704               ;# 994 sites of 0.216 um
-set core_height 107.460              ;# 398 rows of 0.27 um
+# The outline is derived from the netlist of release 1.1: its 11,353.8 um2 of cells and the 2,247.2 um2 of
+# the nine register files at 62% starting utilization, in a 2:1 outline, rounded up to the site width and
+# the row height. The die is 213.840 x 109.080 um (23,325.7 um2). The floorplan stage prints the starting
+# utilization that a netlist gives in this outline and stops above max_start_utilization.
+set core_width 209.520               ;# 970 sites of 0.216 um
+set core_height 104.760              ;# 388 rows of 0.27 um
 set max_start_utilization 0.64
 set core_margin 2.16                 ;# row height and M4 pitch both divide it
 set row_height 0.27
@@ -81,16 +81,17 @@ set tap_distance 25
 # POWER GRID
 # Each strap is a VDD and VSS pair. The rails are only 18 nm wide, so M5 straps stand every 5.4 um and no
 # cell is more than 2.7 um of rail from a feed. The east edge gets its own M7 pair, because the output
-# buffers stand there beyond the regular pitch.
+# buffers stand there beyond the regular pitch. M8 and M9 pairs stand 10.5 um apart, so that 10 of M8
+# and 20 of M9 span the core with about 3 um to spare at each edge.
 set rail_width 0.018
 set rail_pitch 0.54
 set core_straps {
   M5 {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
   M6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
   M7 {width 0.544 spacing 0.096 pitch 21.6 offset 5.4}
-  M7 {width 0.544 spacing 0.096 pitch 21.6 offset 211.5 count 1}
-  M8 {width 1.6 spacing 1.0 pitch 10.8 offset 3.03}
-  M9 {width 1.6 spacing 1.0 pitch 10.8 offset 2.65}
+  M7 {width 0.544 spacing 0.096 pitch 21.6 offset 206.316 count 1}
+  M8 {width 1.6 spacing 1.0 pitch 10.5 offset 3.03}
+  M9 {width 1.6 spacing 1.0 pitch 10.5 offset 2.91}
 }
 # The register files' hold buffers and input logic stand in the strip beside them, where M6 straps lie
 # midway between the regular ones up to the top of the tallest file's halo.
