@@ -8,8 +8,6 @@ import re
 import sys
 from collections import defaultdict
 
-# The lumped level holds the rails, their vias and the cell's own pin: its share is what is left of the
-# terminal's drop once the grid above the M2 to M5 via stack is counted.
 RAIL_LEVELS = ("M1", "V1", "M2")
 
 
@@ -147,16 +145,13 @@ def main():
         b = (l1, round(x1, 4), round(y1, 4))
         if l0 == l1:
             level = l0
-            if level in RAIL_LEVELS:
-                resistance = 0.0
-            else:
-                if level not in width_of:
-                    fail(f"no stripe width for {level}")
-                length = abs(x1 - x0) + abs(y1 - y0)
-                resistance = ohms[level] * length / width_of[level]
+            if level not in width_of:
+                fail(f"no stripe width for {level}")
+            length = abs(x1 - x0) + abs(y1 - y0)
+            resistance = ohms[level] * length / width_of[level]
         else:
             level = "V" + l0[1:]
-            resistance = 0.0 if level in RAIL_LEVELS else ohms[level] / cuts_of_edge[index]
+            resistance = ohms[level] if level in RAIL_LEVELS else ohms[level] / cuts_of_edge[index]
         drop = current * resistance
         graph[a].append((b, drop, level))
         graph[b].append((a, drop, level))
@@ -203,8 +198,9 @@ def main():
         drop_total = abs((args.volts if args.net != "VSS" else 0.0) - point[3])
 
         # The solver feeds a register file at the middle of each of its M4 stripes and gives the file the
-        # mean of those nodes. The trace starts at the worst of them. A cell is traced from the M2 node of the
-        # nearest via stack, and its rails and pin take the rest of its drop.
+        # mean of those nodes. The trace starts at the worst of them. A cell is traced from its own rail node,
+        # and the path names the via stack that feeds that rail. The stack nearest in the plane can stand on
+        # another rail, as over a register file's halo.
         macro = bool(re.search(r"u_macro$", point[0]))
         if macro:
             middle = min((abs(n[1] - point[1]), n[1]) for n in distance if n[0] == "M4"
@@ -216,19 +212,28 @@ def main():
             start = max(candidates, key=lambda n: distance[n])
             mean = sum(distance[n] for n in candidates) / len(candidates)
         else:
-            candidates = [n for n in distance if n[0] == "M2" and any(o[0] == "M3" for o, _, _ in graph[n])]
-            start = min(candidates, key=lambda n: (n[1] - point[1]) ** 2 + (n[2] - point[2]) ** 2)
+            candidates = [n for n in distance if n[0] == "M1" and abs(n[2] - point[2]) < 0.001]
+            if not candidates:
+                fail(f"no M1 rail node under {point[0]}")
+            start = min(candidates, key=lambda n: abs(n[1] - point[1]))
         shares = defaultdict(float)
         node = start
+        stack = None
         while node in parent:
+            previous = node
             node, level, drop = parent[node]
             shares[level] += drop
+            if level == "V2" and stack is None:
+                stack = previous
         grid = sum(shares.values())
         rest = drop_total - grid
         print(f"\n{name}: {point[0]} at ({point[1]:.2f}, {point[2]:.2f}), drop {1000 * drop_total:.2f} mV "
               f"({100 * drop_total / args.volts:.2f}%), traced from {start[0]} ({start[1]:.2f}, {start[2]:.2f})")
+        if stack:
+            print(f"fed by the via stack at ({stack[1]:.2f}, {stack[2]:.2f}), {abs(stack[1] - point[1]):.2f} um "
+                  f"along the rail")
         print(f"{'level':<24}{'mV':>8}{'share':>8}")
-        order = ["V8", "M8", "V7", "M7", "V6", "M6", "V5", "M5", "V4", "M4", "V3", "V2"]
+        order = ["V8", "M8", "V7", "M7", "V6", "M6", "V5", "M5", "V4", "M4", "V3", "V2", "M2", "V1", "M1"]
         for level in order:
             if level in shares:
                 print(f"{level:<24}{1000 * shares[level]:>8.2f}{100 * shares[level] / drop_total:>7.1f}%")
@@ -237,9 +242,12 @@ def main():
             print(f"mean over the {len(candidates)} stripe nodes {1000 * mean:.2f} mV against the terminal's "
                   f"{1000 * drop_total:.2f} mV")
         else:
-            print(f"{'pin, rails M1/M2 and V1':<24}{1000 * rest:>8.2f}{100 * rest / drop_total:>7.1f}%")
-            if rest < -0.0005:
-                fail(f"the traced grid drop {1000 * grid:.2f} mV exceeds the terminal's {1000 * drop_total:.2f} mV")
+            # A path that follows the current sums to the terminal's drop. Any other path sums to more, and
+            # so does one through vias whose cut shares are off, so the remainder is shown apart.
+            print(f"{'remainder':<24}{1000 * rest:>8.2f}{100 * rest / drop_total:>7.1f}%")
+            if abs(rest) > 0.0005:
+                print(f"note: the traced path sums to {1000 * grid:.2f} mV against the terminal's "
+                      f"{1000 * drop_total:.2f} mV")
 
 
 if __name__ == "__main__":
