@@ -50,7 +50,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # A register file draws about four times the logic's current density through its M4 stripes, so each
 # gets close M5 straps over those stripes, M6 straps across and M7 straps up to the M8 straps.
 define_pdn_grid -name macros -macro -cells [lmap master $macro_masters { string cat ^ $master $ }] \
-  -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
+  -voltage_domains CORE -halo $macro_strap_halo -grid_over_boundary
 foreach {layer strap} $macro_straps {
   add_straps macros $layer $strap
 }

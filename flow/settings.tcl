@@ -93,6 +93,10 @@ set core_straps {
   M8 {width 1.6 spacing 1.0 pitch 10.5 offset 3.03}
   M9 {width 1.6 spacing 1.0 pitch 10.5 offset 2.91}
 }
+# The core straps stop short of a register file by the halo on its sides and bottom (left, bottom, right, top),
+# but only 1 um short of its top, so that they cross both rails of the first row above the placement halo.
+# Cut at the halo's top, they left that row's lower rail 13 um from a via stack above the west file.
+set macro_strap_halo {2.0 2.0 2.0 1.0}
 # The register files' hold buffers and input logic stand in the strip beside them, where M6 straps lie
 # midway between the regular ones up to the top of the tallest file's halo.
 set south_strip_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 8.1}
