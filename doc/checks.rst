@@ -140,8 +140,9 @@ the README's table. Parasitics are extracted from a routed layout and estimated 
 - insertion delay at every flop's clock pin (midway between early and late arrival at the rising edge), with its
   minimum, mean and maximum
 - setup and hold skew as the timer reports them
-- for the flops on paths from the west inputs, to the east outputs and from and to the configuration channel, the
-  largest distance of the clock arrival from the mean over all flops, which must be within 30 ps at every corner
+- for the flops on paths from the west inputs, to the east outputs, from and to the configuration channel and
+  from and to the scan ports (the chain ends), the largest distance of the clock arrival from the mean over all
+  flops, which must be within 30 ps at every corner
 
 Macros and clock gates are not counted as sinks.
 

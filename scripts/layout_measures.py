@@ -11,7 +11,7 @@ from pathlib import Path
 from simulation import ROOT, write_results
 
 CORNERS = ("ss", "tt", "ff")
-GROUPS = ("west", "east", "north_in", "north_out")
+GROUPS = ("west", "east", "north_in", "north_out", "scan_in", "scan_out")
 
 
 class MeasureError(Exception):

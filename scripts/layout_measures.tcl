@@ -66,7 +66,8 @@ foreach pin [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks c
 }
 
 # PORT REGISTERS
-# A flop is on a port path when a timed path joins it to an equalizer, demapper or configuration port.
+# A flop is on a port path when a timed path joins it to a port. The scan chain ends count too, because sign-off
+# holds every port register to the mean.
 proc path_registers {direction ports} {
   global sinks
   set side [expr {$direction eq "-from" ? "endpoint" : "startpoint"}]
@@ -87,7 +88,9 @@ set port_groups [dict create \
   west [path_registers -from [get_ports {eq_valid eq_sync eq_data[*]}]] \
   east [path_registers -to [get_ports {dm_valid dm_sync dm_data[*] dm_class[*] dm_pilot[*]}]] \
   north_in [path_registers -from [get_ports {cfg_in_valid cfg_in_data[*] cfg_out_ready}]] \
-  north_out [path_registers -to [get_ports {cfg_in_ready cfg_out_valid cfg_out_data[*]}]]]
+  north_out [path_registers -to [get_ports {cfg_in_ready cfg_out_valid cfg_out_data[*]}]] \
+  scan_in [path_registers -from [get_ports {scan_in[*]}]] \
+  scan_out [path_registers -to [get_ports {scan_out[*]}]]]
 dict for {group pins} $port_groups {
   puts $out "port_registers_$group [llength $pins]"
 }
