@@ -100,3 +100,33 @@ Not run
 Neither change was built or analysed. The expected figures come from the release 1.1 analysis and the hand sum
 above. The 0.17 um clearance above the search and slip files has not been seen. The sign-off ir check was not
 rerun, and VDD was only read from the reports.
+
+Answer in release 1.2
+---------------------
+
+We took neither proposal as written. Both move more than the gap: the smaller halo changes the cut rows and the
+line pitch, and new M6 offsets move every M6 strap. The cause is that the core straps stop at the halo's top, so
+the grid's macro halo now differs from the placement halo on that side only. The straps stop 1 um short of a
+file's top (``macro_strap_halo`` in the power grid settings) and so cross both rails of the first row above the
+placement halo, and the M6 pair at 37.26 um, which lies over the upper half of the halo, is no longer cut. Rows,
+taps, channels and the cell placement rules are unchanged. In the power grid stage's DEF of the release 1.2
+outline the VSS straps at x = 4.86 and 10.26 um now start at 37.12 um and the VDD straps at 37.50 um.
+
+The sign-off ir check on the first full layout of the release 1.2 outline (run ``outline_grid``, also with M8
+and M9 at a pitch of 10.5 um) read::
+
+    drop/VDD pass 1.1074 % (at most 2.5), 7.75 mV at clkbuf_0__015450_ (136.026, 25.65)
+    drop/VSS pass 0.97786 % (at most 2.5), 6.85 mV at clkbuf_0__015450_ (136.026, 25.92)
+
+==============================  ==================  ======================
+worst point                     release 1.1 cpr     release 1.2 outline
+==============================  ==================  ======================
+VDD                             1.61%, input128     1.11%, a clock buffer
+                                (2.40, 38.07)       of the search array
+VSS                             1.91%, input35      0.98%, the same buffer
+                                (2.40, 37.80)
+worst west input buffer, VSS    1.91%               0.86% (input62)
+==============================  ==================  ======================
+
+The worst VDD point of release 1.1 stood on the upper rail of the same row, which the cut straps did not reach
+either. The release record gives the figures of the released layout.
