@@ -94,14 +94,39 @@ dict for {key gates} $unit_gates {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size
 
 # MACRO CLOCK BUFFERS
-# A macro clock pin loads 25 fF, so each register file gets a buffer of its own at its pin edge. The buffer
-# hangs on the net that the pin had, ahead of the tree built below it, so that the register file is clocked
-# no later than the flops that drive its inputs. Their 50 ps of hold then costs fewer delay buffers, and the
-# read path, whose slack is over 350 ps, can spare the earlier edge.
+# A macro clock pin loads 25 fF, so each register file gets a buffer of its own at its pin edge, fed from the
+# root of its gated clock so that the register file is clocked no later than the flops that drive its inputs.
+# Their 50 ps of hold then costs fewer delay buffers, and the read path, whose slack is over 350 ps, can spare
+# the earlier edge. The tree below the gate is balanced before these buffers exist, so the gate's net takes only
+# one more pin, a buffer beside the gate that drives the line's pin-edge buffers. Their wires hung on the gate
+# itself had slowed the gate and every flop of its line by about 40 ps.
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set root_buffer_master [[ord::get_db] findMaster $macro_root_buffer]
+set line_nets {}
 set macro_drivers {}
 foreach pair $macro_clock_pins {
   lassign $pair iterm root
+  if {![dict exists $line_nets $root]} {
+    set gate ""
+    foreach driver [$root getITerms] {
+      if {[$driver isOutputSignal]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq ""} {
+      error "macro clock net [$root getName] has no driving cell"
+    }
+    lassign [$gate getLocation] x y
+    set buffer [odb::dbInst_create $block $root_buffer_master [$gate getName]_macro_clock_buffer]
+    set net [odb::dbNet_create $block [$gate getName]_macro_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    dict set line_nets $root $net
+  }
+
   set inst [$iterm getInst]
   if {![dict exists $macro_drivers $inst]} {
     lassign [$iterm getAvgXY] found x y
@@ -109,7 +134,7 @@ foreach pair $macro_clock_pins {
     set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $root
+    [$buffer findITerm A] connect [dict get $line_nets $root]
     [$buffer findITerm Y] connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED

@@ -124,7 +124,8 @@ set hold_margin 10                   ;# sign-off reads hold about 5 ps below the
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_cluster_size 24
-set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set macro_clock_buffer BUFx16f_ASAP7_75t_L ;# drives both clock pins of one register file
+set macro_root_buffer BUFx16f_ASAP7_75t_L  ;# beside a line's gate, drives its register files' buffers
 set clock_gate_buffer BUFx12_ASAP7_75t_L  ;# drives the gates of one unit
 
 # ROUTING
