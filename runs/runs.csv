@@ -18,3 +18,4 @@ power_breakdown_1_0,2026-12-24,be5062f,power of the 1.0 ECO database (no build),
 power_trial,2026-12-24,be5062f+,GDS and ECO,8.18,0,11.34,3,0,15921,92909
 power_lanes,2026-12-24,1ffef49,GDS and ECO,10.81,0,11.73,8,0,15875,92531
 release_1_1,2026-12-24,f33a695,make signoff (cpr and cpr_eco whole) on GDS,7.3,0,10.2,8,0,15875,92531
+clock_skew,2026-12-24,274bc77,clock tree,2.70,0,10.00,,,15599,88967
