@@ -8,25 +8,30 @@ margin comes from. The settings live in ``flow/settings.tcl``, one section for e
 Size
 ----
 
-Synthesis at the slow corner gives about 88,000 cells at ``TEST_PHASES = 4`` (see the trial synthesis record in
-``runs/``). The outline was derived once, from the netlist frozen with the RTL, and is now fixed in the settings, so
-that chip integration can plan around it and a new tool version cannot move it:
+Synthesis at the slow corner gave about 88,000 cells at ``TEST_PHASES = 4`` in release 1.0 (see the trial
+synthesis record in ``runs/``) and 79,585 in release 1.1, whose gated enables lost their multiplexers. The outline
+follows the rule of the requirements, 2:1 at 62% starting utilization of the synthesized cells and the nine
+register files. Release 1.2 derives it from the netlist that it synthesizes, which is that of release 1.1 (the
+same cells, 11,353.8 um2), and fixes it in the settings, so that chip integration can plan around it and a new
+tool version cannot move it:
 
-=======================================  ================
-quantity                                 value
-=======================================  ================
-synthesized standard cells               12,038.6 um2
-nine register files                      2,247.2 um2
-core at 62% starting utilization         23,042 um2
-core, 2:1, rounded up to sites and rows  214.704 x 107.460 um (994 sites of 0.216 um, 398 rows of 0.27 um)
-margin on each side                      2.16 um, which both the row height and the M4 pitch divide
-die                                      219.024 x 111.780 um, 24,482.5 um2
-=======================================  ================
+=======================================  ==========================================  ==========================
+quantity                                 release 1.2                                 releases 1.0 and 1.1
+=======================================  ==========================================  ==========================
+synthesized standard cells               11,353.8 um2                                12,038.6 um2 (1.0)
+nine register files                      2,247.2 um2                                 2,247.2 um2
+core at 62% starting utilization         21,937 um2                                  23,042 um2
+core, 2:1, rounded up to sites and rows  209.520 x 104.760 um (970 sites, 388 rows)  214.704 x 107.460 um
+margin on each side                      2.16 um, which both the row height and the  2.16 um
+                                         M4 pitch divide
+die                                      213.840 x 109.080 um, 23,325.7 um2          219.024 x 111.780 um,
+                                                                                     24,482.5 um2
+=======================================  ==========================================  ==========================
 
-The floorplan stage prints the starting utilization that a netlist gives in this outline (61.9% for the frozen
-netlist of release 1.0, 58.9% for that of release 1.1, whose gated enables lost their multiplexers) and stops
-above 64%. Taps, scan flops, timing repair and the clock tree take the utilization of cells,
-taps and macros to about 72% by the end of routing.
+The floorplan stage prints the starting utilization that a netlist gives in this outline (62.0% for the netlist of
+release 1.2) and stops above 64%, which leaves room for a small RTL fix but not for a netlist that the outline was
+not derived from. Taps, scan flops, timing repair and the clock tree take the utilization of cells, taps and macros
+to about 72% by the end of routing (``scripts/layout_measures.py``; the release record gives the figure).
 
 Floorplan
 ---------
@@ -49,6 +54,14 @@ Data flows from west to east, and the floorplan follows it:
   route.
 - The macros block M1 to M4 only, so buses cross them on M5 to M7.
 
+Release 1.2 keeps this plan in a core that is 5.2 um narrower and 2.7 um lower. The anchor and slip line groups
+would leave rows of about 11 um beside the core edges at their shares, too short for taps, so they still close on
+the west and east edges, and the search line stays at the middle. The gaps between the groups, which carry rst_n,
+the scan ports and the clock's trunk, narrow from 33.7 to 31.1 um. Channels and halos are unchanged, since the
+pin channels hold the files' hold buffers and input logic. The input and output registers are still left to
+placement, which pulls them to their pins. The placed layout had no more congestion than release 1.1's (three
+gcell edges over their adjusted capacity, all with free tracks, against four).
+
 Power grid
 ----------
 
@@ -63,8 +76,8 @@ M6            0.288    10.8 um, 5.4 um beside the  horizontal
                        register files
 M7            0.544    21.6 um, and a pair at the  vertical
                        east edge
-M8            1.6 um   10.8 um                     horizontal
-M9            1.6 um   10.8 um                     vertical    the block's supply pins, 20 of each net
+M8            1.6 um   10.5 um                     horizontal
+M9            1.6 um   10.5 um                     vertical    the block's supply pins, 20 of each net
 ============  =======  ==========================  ==========  ===========================================
 
 Each register file has its own grid: M5 straps every 2.16 um over its M4 supply stripes, with a VDD strap over the
@@ -102,8 +115,12 @@ There is one clock. Clock gates are instantiated through ``cpr_clock_gate`` in e
 input register has its own gate at the west pins, and the search array has gates for its history slots and lanes.
 Synthesis adds a gate for every register enable that 8 to 48 bits share (the Power section). The flow builds one tree from the clk_core pin with BUFx12 to
 BUFx4 buffers, clusters of 24 sinks, and wires estimated on M5. The register files' clock pins are taken off for the
-build, so that the builder does not give them a tree of their own. Afterwards each is fed through a buffer of its
-own at its pin edge from the root of its line's gated clock, ahead of the tree built below it. In release 1.0 the
+build, so that the builder does not give them a tree of their own. Afterwards each is fed through a BUFx16f of
+its own at its pin edge, and the three of a line through one more BUFx16f beside the line's gate, from the root of
+the line's gated clock, ahead of the tree built below it. In release 1.1 the pin-edge buffers hung on the gate's
+output directly. Their wires, which the builder never saw, slowed the gate and every flop behind it by about
+40 ps, and the anchor line's flops set sign-off's clock skew (48.5 ps) and port register skew (33.5 ps, a scan
+chain end). The clock skew record in ``runs/`` gives the arrivals. In release 1.0 the
 buffer hung on the nearest leaf net, and the register files were clocked about 54 ps after the flops that drive
 them. Their inputs have 50 ps of hold, so each input carried four delay buffers, which switch with the write data
 at full load. From the root the clock arrives about 30 ps after those flops, and three buffers serve. The read
