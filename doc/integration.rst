@@ -139,16 +139,16 @@ given, from south to north on the west and east edges and from west to east on t
 =====  =================================================  =====  =================  ==============================
 edge   ports in order                                     layer  span (um)          budget
 =====  =================================================  =====  =================  ==============================
-west   eq_valid, eq_sync, eq_data[0] to eq_data[159]      M4     y 2.5 to 109.3     285 ps input
-east   dm_valid, dm_sync, dm_data[0] to [159],            M4     y 2.5 to 109.3     320 ps output
+west   eq_valid, eq_sync, eq_data[0] to eq_data[159]      M4     y 2.5 to 106.6     285 ps input
+east   dm_valid, dm_sync, dm_data[0] to [159],            M4     y 2.5 to 106.6     320 ps output
        dm_class[0] to [15], dm_pilot[0] to [7]
-north  cfg_in_valid, cfg_in_data[0] to [31]               M5     x 74.3 to 108.0    390 ps input
-north  cfg_in_ready                                       M5     x 109.0            390 ps output
-north  cfg_out_valid, cfg_out_data[0] to [31]             M5     x 110.0 to 143.7   390 ps output
-north  cfg_out_ready                                      M5     x 144.8            390 ps input
-south  rst_n, scan_en, scan_in[0] to [15]                 M5     x 52.7 to 83.6     see Reset and Scan
-south  clk_core                                           M5     x 109.5            709 ps clock
-south  scan_out[0] to [15]                                M5     x 135.6 to 166.2   see Scan
+north  cfg_in_valid, cfg_in_data[0] to [31]               M5     x 72.5 to 105.4    390 ps input
+north  cfg_in_ready                                       M5     x 106.4            390 ps output
+north  cfg_out_valid, cfg_out_data[0] to [31]             M5     x 107.4 to 140.3   390 ps output
+north  cfg_out_ready                                      M5     x 141.3            390 ps input
+south  rst_n, scan_en, scan_in[0] to [15]                 M5     x 52.6 to 81.1     see Reset and Scan
+south  clk_core                                           M5     x 106.9            709 ps clock
+south  scan_out[0] to [15]                                M5     x 132.9 to 161.1   see Scan
 =====  =================================================  =====  =================  ==============================
 
 The configuration channel crosses the chip, so its budget is the longest. Both of its ends are registered at the
@@ -287,9 +287,11 @@ still wired to the chain ends.
 Supply
 ------
 
-VDD and VSS are on twenty M9 straps each, 1.6 um wide, running north to south from y 2.15 to 109.63 um. VDD straps
-stand at x = 6.61 + 10.8k um and VSS straps at x = 4.01 + 10.8k um (left edges, k = 0 to 19). The chip's M9 grid
-continues them, and M8 and M9 carry no signals. Release 1.1 keeps the grid of release 1.0. At the typical corner
+VDD and VSS are on twenty M9 straps each, 1.6 um wide, running north to south from y 2.15 to 106.93 um. VDD straps
+stand at x = 6.87 + 10.5k um and VSS straps at x = 4.27 + 10.5k um (left edges, k = 0 to 19). The chip's M9 grid
+continues them, and M8 and M9 carry no signals. Release 1.2 keeps twenty straps of each net in its narrower outline,
+so their pitch fell from 10.8 to 10.5 um (releases 1.0 and 1.1: x = 6.61 + 10.8k and 4.01 + 10.8k um, up to
+y 109.63 um). At the typical corner
 and the workload's full load, release 1.0 drew 116.2 mW in its whole sign-off run on the layout of commit c750c33,
 of which the nine register files took 67.1 mW (their Liberty power plus 2.5 mW each, as sign-off counts them).
 The whole sign-off run of release 1.1 read 106.7 mW on the layout of commit f33a695, of which the register files
