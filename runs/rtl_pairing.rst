@@ -1,0 +1,98 @@
+RTL check: pairing of the search array's prefix and pair sums
+=============================================================
+
+Both sign-off configurations of release 1.1 carry a ``[[retimed]]`` entry for ``u_search.prefix*`` and
+``u_search.pair_sum*``, whose reason says that synthesis names the bits of these arrays by three indices and
+the RTL reader by two. That naming is not new. The synthesized netlists of release 1.0 and release 1.1 name the
+flops alike (``u_search.prefix[1][0][9]$_DFF_P_`` in both), the RTL of these registers is unchanged since the
+freeze (commit 08ea3ef), and the rtl check of release 1.0 paired them with no entry. We looked for the real
+cause.
+
+Finding
+-------
+
+Without the entry, the rtl check on release 1.1's final layout fails, and its ``points.txt`` is byte for byte
+the one of the release run with the entry in place::
+
+    only in the final netlist: u_search.pair_sum[0][0][9]
+    only in the final netlist: u_search.prefix[1][0][9]
+    only in the final netlist: u_search.prefix[1][0][10]
+    only in the RTL: u_search.pair_sum[0][9]
+    only in the RTL: u_search.prefix[1][9]
+    unmatched registers u_search.g_minimum[1].level_1[0][17]
+    unmatched registers u_search.running[0][13]
+
+The 96 bits without a partner are bit 9 of ``pair_sum`` (words 0, 2 and 3) and bits 9 to 11 of ``prefix``
+(rows 1 to 7), in every phase, which are the sign and sign-extension bits. The 230 registers that fail are bits
+of the running sums and of the first minimum level of lanes 1 to 7, which read them.
+
+These registers hold what the RTL says. We evaluated the next state of each of them in the synthesized
+netlist from the kit's Liberty functions, with the registers that feed it set to random values, and compared
+it with the RTL's expression. Every bit matched:
+
+================================  ==============================  =========  ==============
+registers                         inputs set at random            samples    bits differing
+================================  ==============================  =========  ==============
+``pair_sum`` (all 160 bits)       distances, history, selects     300 + 300  0
+``prefix`` (all 384 bits)         pair and single sums            2,000      0
+``running``, ``level_1``          prefix, running, flush count    300 + 300  0
+================================  ==============================  =========  ==============
+
+The selects were drawn both free and one-hot, and the prefix values both free and within the range that the
+sums can reach. The same comparison of ``prefix``, ``running`` and ``level_1`` on release 1.0's netlist also
+found no difference. A wrong model is caught: with each prefix row compared against the next row's sum every
+bit differs, and with a zero-extended prefix in the window sum bits 12 and 13 of ``running`` differ.
+
+So synthesis neither moved nor recoded these registers. The check leaves the sign bits of renamed array
+words without a partner and then cannot prove what they feed. Its documentation (``signoff help logic``,
+section "equiv, rtl") lists renamed registers among what it handles.
+
+Probe runs
+----------
+
+The first run below judged release 1.1's final layout. Each probe after it judged a synthesized netlist
+placed into the floorplan outline only (no placement, no scan stitching). All of them used the configuration
+less the entry, on two threads. The check holds ``scan_en`` at 0, and the unstitched netlist served, since
+the last probe passed every item.
+
+===================  ============================================  ======  =================================
+run                  netlist                                       time    result
+===================  ============================================  ======  =================================
+``rtl_r11_noentry``  release 1.1 final layout                      1267 s  FAIL: 96 + 96 without partner,
+                                                                           230 differ
+``rtl_p_nogate``     synthesis without inferred clock gates        1022 s  FAIL: 88 + 88 without partner,
+                                                                           230 differ
+``rtl_p_bits``       synthesis naming array bits by first index    1264 s  FAIL: 751 + 673 without partner,
+                                                                           1,203 differ
+``rtl_p_names``      release 1.1 synthesis, the 544 bits renamed   1076 s  FAIL: 648 differ
+                     to two indices, phase 0 in the low bits
+``rtl_p_names2``     as above, phase 0 in the top bits             1833 s  PASS, 7 of 7 items
+===================  ============================================  ======  =================================
+
+The inferred clock gates are not the cause: without them the same registers stay unpaired, and only pair
+sums 2 and 3 find their partner. Naming the array bits by first index and bit in synthesis joins rows of
+``prefix`` and other arrays (``prefix[0]`` and ``prefix[1]`` of 192 bits each), leaves far more registers
+unpaired, and adds 0.68% of cell area (13,648.1 against 13,555.3 um2), so it is no fix.
+
+The renamed netlists differ from release 1.1's synthesized netlist in the names of 544 flops only. The first
+paired every register by name and failed on the registers that read the renamed ones, because the RTL
+reader places phase 0 in the top bits of a folded word. ``prefix[7][3][10]`` of the netlist is therefore
+``prefix[7][10]`` of the RTL, not ``prefix[7][46]`` as the configurations' comment says. With that order the
+check needed no entry and no second reading of the RTL:
+
+=====================================  ===================  ================
+figure                                 ``rtl_r11_noentry``  ``rtl_p_names2``
+=====================================  ===================  ================
+registers without partner (RTL, net)   96, 96               0, 0
+registers that differ                  230                  0
+points resting on random cycles        2,049                2,028
+next states proved equal               12,541 of 14,820     12,844 of 14,872
+=====================================  ===================  ================
+
+Not run
+-------
+
+- No synthesis setting was adopted and ``tools/synth.tcl`` is unchanged, so the ``[[retimed]]`` entries stay
+  in both configurations.
+- The rtl check of ``cpr_eco`` and the equivalence check were not run. The whole sign-off was not run.
+- No renamed netlist went through placement, scan stitching and routing.
