@@ -102,12 +102,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched into 16 chains after placement"
-
-# SYNTHESIS NAMES
-# The prefix and pair sums are two-dimensional arrays of words. Synthesis names each bit by three indices where
-# the RTL reader folds the word into the last one (prefix[7][3][10] against prefix[7][46]), and 96 of their bits
-# found no partner in the register check, nor did the registers that they feed. The equivalence check proves the
-# final netlist equal to the RTL with these registers paired by behaviour.
-[[retimed]]
-registers = ["u_search.prefix*", "u_search.pair_sum*"]
-reason = "synthesis names the bits of these arrays of words by three indices, and the RTL reader by two"
