@@ -146,6 +146,11 @@ the README's table. Parasitics are extracted from a routed layout and estimated 
 
 Macros and clock gates are not counted as sinks.
 
+The parasitics come from the kit's own extraction rules, and the clock arrivals come out lower and closer
+together than sign-off's. On the first layout of release 1.2 (before the register files' clock fix) the measure
+put the scan chain ends 21.5 ps from the mean where sign-off's port register skew read 47.6 ps, so it does not
+stand in for sign-off's figure.
+
 Simulation notes
 ----------------
 

@@ -220,3 +220,54 @@ Release 1.0 was reviewed after its sign-off. These findings were fixed in releas
      - ``make views-compare`` compares one port of each group at SS and FF, and the integration notes give the
        table.
      - views of release 1.1, the integration notes' Views section
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was reviewed after its sign-off. These findings were answered in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - Sign-off's clock skew rose from 19.8 to 48.5 ps and its port register skew from 9.7 to 33.5 ps (a scan
+       chain end in the anchor line). The register files' pin-edge clock buffers hung on each line gate's output
+       after the tree below it was balanced, and their wires slowed the gate and every flop behind it by about
+       40 ps.
+     - medium
+     - Each line's gate drives one buffer beside it, which drives the register files' buffers. The layout
+       measures count the scan chain ends among the port registers, as sign-off does.
+     - clock skew record (clock tree stage), sign-off clocks of run ``outline_skew`` (19.2 ps and 32.6 ps),
+       release 1.2 record
+   * - W2
+     - Both sign-off configurations listed the search array's prefix and pair sums under ``[[retimed]]`` for a
+       naming cause that the history does not support: synthesis names these flops as in release 1.0, where the
+       register check paired them.
+     - low
+     - The entry is gone. The register check leaves the words' sign bits unpaired although every bit computes
+       the RTL's next state, so the check is open with a 'tool:' reason and the equivalence proof stands in.
+     - record of the register check's pairing, ``signoff/pending``, release 1.2 record (equivalence)
+   * - W3
+     - Static IR drop on VSS rose to 1.91% at the west input buffers. The lower rail of the first row above the
+       west register file had no via stack for 13 um, because the core straps stopped at the file's halo, and
+       the file's clock buffer had moved onto it.
+     - low
+     - The core straps stop 1 um short of a file's top, so they cross both rails of that row.
+     - record of the west rail's drop, sign-off ir of run ``outline_grid`` (1.11% VDD, 0.98% VSS), release 1.2
+       record
+   * - W4
+     - The release 1.1 run was cloned at one commit and moved to another before its sign-off began.
+     - low
+     - The release 1.2 run is one clean clone at one commit, from clone to verdict.
+     - release 1.2 record
+   * - W5
+     - CI had not been timed since the flow gained its second routed repair.
+     - low
+     - CI's command was timed on a clean clone of a release 1.2 commit, and the README gives the figure.
+     - release 1.2 record

@@ -19,3 +19,5 @@ power_trial,2026-12-24,be5062f+,GDS and ECO,8.18,0,11.34,3,0,15921,92909
 power_lanes,2026-12-24,1ffef49,GDS and ECO,10.81,0,11.73,8,0,15875,92531
 release_1_1,2026-12-24,f33a695,make signoff (cpr and cpr_eco whole) on GDS,7.3,0,10.2,8,0,15875,92531
 clock_skew,2026-12-24,274bc77,clock tree,2.70,0,10.00,,,15599,88967
+outline_grid,2026-12-24,c8ecdb7,GDS and ECO; sign-off ir clocks slack electrical,6.22,0,10.81,,0,15831,
+outline_skew,2026-12-25,eada0e4,GDS and ECO; sign-off clocks slack; power,4.85,0,10.54,2,0,15836,92161
