@@ -2,20 +2,26 @@ Rousay-CPR integration notes
 ============================
 
 Rousay-CPR (cell ``cpr``) is one carrier phase recovery slice, handed to chip integration as a hard block of
-219.024 x 111.780 um in ASAP7. It has one clock, clk_core at 709 ps, one asynchronous reset, nine register files
+213.840 x 109.080 um in ASAP7. It has one clock, clk_core at 709 ps, one asynchronous reset, nine register files
 inside and its supplies on M9 straps. Symbols enter on the west edge and leave on the east, and the configuration
 channel enters and leaves on the north edge, so slices can be chained north to north. What the ports do is in the
 interface notes (Rousay-CPR interface), and the arithmetic in the specification (Rousay-CPR specification).
 
-This is release 1.1, a power recovery of release 1.0. Ports, pins, outline, function and latency are those of
-release 1.0, and the clock gates that it adds are described in the implementation notes (Rousay-CPR
-implementation, Power).
+This is release 1.2, an area recovery of release 1.1 with the same function, latency, ports, pin order and
+timing budgets. For integration it changes:
 
-The view figures in these notes come from the Vt-recovered database of release 1.1, which two runs built byte for
-byte alike: run ``power_lanes``, a build of the design of commit 1ffef49, and the release run of commit f33a695.
-``make views``, ``make views-compare`` and ``make views-figures`` wrote the views and their figures from that
-database in run ``power_lanes``, and again in the release run's checkout, where the read-back check passed and
-the comparison and figures came out the same.
+- the outline, from 219.024 x 111.780 um to 213.840 x 109.080 um, with the pins on the same edges in the same
+  order, spread over the shorter edges (Ports)
+- the M9 supply straps, still twenty of each net, now at a pitch of 10.5 um (Supply)
+- the clock arrival at the flops, whose spread narrowed once the register files' clock buffers no longer load
+  their line gates (Clock)
+- the register check of sign-off, which is open with a 'tool:' reason, the equivalence proof standing in (the
+  README gives the item)
+
+The view figures in these notes come from the Vt-recovered database of run ``outline_skew`` (a build of the
+design of commit eada0e4, whose flow and settings the release commit keeps). ``make views``, ``make
+views-compare`` and ``make views-figures`` wrote the views and their figures from that database, and the release
+record says whether the release run's checkout wrote the same.
 
 Views
 -----
@@ -23,7 +29,8 @@ Views
 ``make views`` writes the views to ``build/views/`` from the Vt-recovered database (``VIEWS_SOURCE``, by default
 ``build/eco/10_eco``) and the GDS beside it, and then reads them back in fresh timing sessions (Project checks,
 Views read-back). In run ``power_lanes``, writing and reading back every view took 144 s, the model comparison
-3.0 minutes and the figures 106 s, while another build shared the machine. Each router session ran on 4 threads
+3.0 minutes and the figures 106 s, while another build shared the machine. Run ``outline_skew`` took about
+as long. Each router session ran on 4 threads
 and each of the four read-back sessions on one.
 
 =====================  =========================================================================================
@@ -47,7 +54,7 @@ capacitances.
 
 The SDC views source no file. The port budgets are written against the clock pin of the register whose arrival lies
 nearest the mean arrival of all flops at both corners. That register is found again whenever the views are written,
-and in the 1.1 views it is ``u_slip.queue[35][4]$_DFFE_PP_``. The reasons for the exceptions stand in
+and in the 1.1 views it was ``u_slip.queue[35][4]$_DFFE_PP_``. The reasons for the exceptions stand in
 ``constraints/cpr_func.sdc`` and ``constraints/cpr_shift.sdc``, from which the views are written.
 
 The timing models are written from the functional constraints without the port drivers
@@ -74,43 +81,44 @@ the clocks. The scan ports are timed in shift mode, where they have their budget
 The block column is timed with the constraints' 5% derates and the underated column without them. Each difference
 is the model less the block. Times are in ps.
 
-============  =====  ======  ==========  =====  =====  ==========  =========  ==========
-port          mode   corner  arc         model  block  difference  underated  difference
-============  =====  ======  ==========  =====  =====  ==========  =========  ==========
-eq_valid      func   SS      setup       10.2   10.1   +0.0        -0.6       +10.7
-eq_valid      func   SS      hold        146.4  146.4  +0.0        129.8      +16.6
-eq_valid      func   FF      setup       2.4    2.5    -0.1        -4.0       +6.4
-eq_valid      func   FF      hold        88.7   88.7   +0.1        79.1       +9.7
-dm_data[141]  func   SS      output max  444.7  466.6  -21.9       444.4      +0.3
-dm_data[141]  func   SS      output min  421.8  401.1  +20.7       422.2      -0.4
-dm_data[141]  func   FF      output max  232.7  244.3  -11.6       232.7      +0.0
-dm_data[141]  func   FF      output min  222.9  211.8  +11.1       222.9      +0.0
-cfg_in_valid  func   SS      setup       13.6   13.5   +0.0        -7.1       +20.7
-cfg_in_valid  func   SS      hold        156.1  156.1  +0.0        138.8      +17.4
-cfg_in_valid  func   FF      setup       4.2    4.2    +0.0        -7.7       +11.9
-cfg_in_valid  func   FF      hold        90.8   90.8   +0.1        80.8       +10.0
-cfg_in_ready  func   SS      output max  416.7  437.5  -20.8       416.7      +0.0
-cfg_in_ready  func   SS      output min  386.6  367.3  +19.3       386.6      +0.0
-cfg_in_ready  func   FF      output max  218.2  229.0  -10.8       218.1      +0.1
-cfg_in_ready  func   FF      output min  207.6  197.2  +10.4       207.6      +0.0
-scan_in[9]    shift  SS      setup       7.7    7.7    +0.0        -15.3      +23.0
-scan_in[9]    shift  SS      hold        91.3   91.4   -0.1        69.7       +21.6
-scan_in[9]    shift  FF      setup       -20.7  -20.7  +0.0        -32.9      +12.2
-scan_in[9]    shift  FF      hold        69.8   69.8   +0.0        57.4       +12.4
-scan_out[0]   shift  SS      output max  547.9  575.4  -27.6       548.0      -0.2
-scan_out[0]   shift  SS      output min  516.1  490.8  +25.3       516.6      -0.5
-scan_out[0]   shift  FF      output max  277.9  291.8  -13.8       277.9      +0.1
-scan_out[0]   shift  FF      output min  269.2  255.9  +13.3       269.4      -0.2
-============  =====  ======  ==========  =====  =====  ==========  =========  ==========
+================  =====  ======  ==========  =====  =====  ==========  =========  ==========
+port              mode   corner  arc         model  block  difference  underated  difference
+================  =====  ======  ==========  =====  =====  ==========  =========  ==========
+eq_valid          func   SS      setup       10.2   10.3   +0.0        -0.1       +10.4
+eq_valid          func   SS      hold        164.8  164.8  +0.0        148.5      +16.3
+eq_valid          func   FF      setup       -0.2   -0.1   -0.1        -6.7       +6.5
+eq_valid          func   FF      hold        98.4   98.3   +0.0        88.9       +9.5
+dm_class[6]       func   SS      output max  468.9  492.0  -23.1       468.5      +0.3
+dm_class[6]       func   SS      output min  434.9  413.4  +21.5       435.2      -0.3
+dm_class[6]       func   FF      output max  244.5  256.5  -12.1       244.3      +0.1
+dm_class[6]       func   FF      output min  233.2  221.6  +11.6       233.2      -0.1
+cfg_in_valid      func   SS      setup       13.1   13.0   +0.1        -7.6       +20.7
+cfg_in_valid      func   SS      hold        147.2  147.2  +0.0        130.1      +17.0
+cfg_in_valid      func   FF      setup       -1.1   -1.1   +0.0        -13.1      +12.0
+cfg_in_valid      func   FF      hold        92.1   92.2   +0.0        82.2       +9.9
+cfg_out_data[31]  func   SS      output max  394.2  413.6  -19.4       393.9      +0.3
+cfg_out_data[31]  func   SS      output min  370.2  352.0  +18.2       370.5      -0.3
+cfg_out_data[31]  func   FF      output max  212.9  223.4  -10.5       212.8      +0.1
+cfg_out_data[31]  func   FF      output min  203.2  193.1  +10.1       203.3      +0.0
+scan_in[14]       shift  SS      setup       54.4   54.5   -0.1        33.7       +20.7
+scan_in[14]       shift  SS      hold        47.0   47.0   +0.0        25.6       +21.4
+scan_in[14]       shift  FF      setup       -2.5   -2.5   +0.0        -13.9      +11.3
+scan_in[14]       shift  FF      hold        52.7   52.7   +0.0        41.2       +11.5
+scan_out[0]       shift  SS      output max  545.7  572.6  -26.9       545.3      +0.4
+scan_out[0]       shift  SS      output min  520.0  494.5  +25.5       520.5      -0.6
+scan_out[0]       shift  FF      output max  287.7  301.5  -13.9       287.2      +0.5
+scan_out[0]       shift  FF      output min  276.7  262.9  +13.8       276.7      -0.1
+================  =====  ======  ==========  =====  =====  ==========  =========  ==========
 
-The table is the one that ``make views-compare`` wrote to ``build/views/compare.txt`` in run ``power_lanes``, on
-the release 1.1 views described above. The four sessions took 3.0 minutes, two at a time.
+The table is the one that ``make views-compare`` wrote to ``build/views/compare.txt`` in run ``outline_skew``,
+on the release 1.2 views. Each group's port is chosen anew for each set of views, so some differ from release
+1.1's (dm_class[6] for dm_data[141], cfg_out_data[31] for cfg_in_ready, scan_in[14] for scan_in[9]).
 
 - The models' setup and hold include the block's derates and match the derated block within 0.1 ps at every port
   and corner. In the release 1.0 views the hold of cfg_in_valid was the exception, 6.2 ps (SS) and 2.9 ps (FF)
-  above the block's own worst path. In the 1.1 views it differs by +0.0 ps (SS) and +0.1 ps (FF). We have not
-  traced the cause of the old difference.
-- The models' clock-to-output carries no derate and matches the underated block within 0.5 ps. The 10 to 28 ps
+  above the block's own worst path. In the 1.1 and 1.2 views it differs by 0.1 ps at most. We have not traced the
+  cause of the old difference.
+- The models' clock-to-output carries no derate and matches the underated block within 0.6 ps. The 10 to 27 ps
   between the model and the derated block is that derate, which the top adds.
 - The models are written in func mode, with scan_en held at 0, yet the scan ports' arcs match the shift-mode timing
   of the block.
@@ -166,38 +174,40 @@ ps.
 ======  ===========  ======  =====  =====  =====================
 corner  registers    flops   min    max    largest off the mean
 ======  ===========  ======  =====  =====  =====================
-SS      all flops    14,869  250.1  296.5  mean 261.5
-SS      eq_in        162     250.1  264.9  11.4
-SS      cfg_in       71      253.2  266.0  8.3
-SS      dm_out       186     263.2  267.8  6.4
-SS      cfg_out      34      258.3  266.0  4.5
-FF      all flops    14,869  137.7  163.7  mean 147.3
-FF      eq_in        162     139.5  148.2  7.8
-FF      cfg_in       71      137.9  145.5  9.4
-FF      dm_out       186     146.5  151.4  4.1
-FF      cfg_out      34      141.7  145.5  5.6
+SS      all flops    14,869  238.4  271.1  mean 253.1
+SS      eq_in        162     245.7  260.4  7.4
+SS      cfg_in       71      255.5  257.0  3.9
+SS      dm_out       186     259.7  264.0  10.9
+SS      cfg_out      34      255.8  257.0  3.9
+FF      all flops    14,869  130.6  158.6  mean 142.7
+FF      eq_in        162     143.3  151.2  8.4
+FF      cfg_in       71      144.4  146.6  3.9
+FF      dm_out       186     148.0  151.2  8.4
+FF      cfg_out      34      145.1  146.8  4.1
 ======  ===========  ======  =====  =====  =====================
 
-These are the figures of ``make views-figures`` in run ``power_lanes``. Sign-off's clock check counts the
+These are the figures of ``make views-figures`` in run ``outline_skew``. Sign-off's clock check counts the
 registers at the scan ports as well, 478 port registers in all, and holds them within 5% of the period (35.45 ps)
-in func mode. Its figures for release 1.1 come from the frozen layout of run ``power_lanes``, whose clock tree the
-Vt recovery keeps, and those for release 1.0 from its whole sign-off run. Times are in ps.
+in func mode. Its figures for release 1.2 come from the frozen layout of run ``outline_skew``, whose clock tree
+the Vt recovery keeps, and those for release 1.1 from its whole sign-off run. Times are in ps.
 
 ======  ==================  ========  =====================  =====================
-corner  1.1 worst arrival   1.1 mean  1.1 largest off mean   1.0 largest off mean
+corner  1.2 worst arrival   1.2 mean  1.2 largest off mean   1.1 largest off mean
 ======  ==================  ========  =====================  =====================
-SS      297.2               263.7     33.5                   9.7
-TT      210.7               189.8     20.9                   6.2
-FF      162.3               148.8     13.6                   7.3
+SS      273.4               254.2     19.2                   33.5
+TT      200.8               183.3     17.5                   20.9
+FF      160.6               143.7     16.9                   13.6
 ======  ==================  ========  =====================  =====================
 
-At every corner the worst port register of release 1.1 is ``u_anchor_line.held_row[128]``, the last flop of scan
-chain 3. The only port it drives is scan_out[3], which is idle in functional operation. The functional port
-registers stay within the 11.4 ps of the table above.
+At every corner the worst port register of release 1.2 is ``u_search_line.held_row[1]``, a search line read
+register at a scan chain end. In release 1.1 it was ``u_anchor_line.held_row[128]``, the last flop of scan chain
+3, which the anchor line's slow gate had put 33.5 ps after the mean (the implementation notes' Clock tree).
+Sign-off's clock skew over all flops fell from 48.5 to 32.6 ps at SS, between the anchor's window registers
+(240.9 ps) and the search line's read registers (273.4 ps).
 
-The arrival at the reference pin of the SDC views is 261.5 ps at SS and 147.4 ps at FF. The timing models give the
+The arrival at the reference pin of the SDC views is 253.2 ps at SS and 142.7 ps at FF. The timing models give the
 insertion delay from the pin, without a driver, as the clock tree paths of clk_core. At a clock slew of 20 ps they
-span 211.1 to 271.2 ps at SS and 123.6 to 161.2 ps at FF.
+span 204.1 to 274.2 ps at SS and 118.0 to 168.3 ps at FF.
 
 Interface timing
 ----------------
@@ -205,25 +215,25 @@ Interface timing
 The models' setup and hold are counted from the clock edge at the clk_core pin, and their clock-to-output from the
 same edge, at 20 ps slew on clock and data and 5 fF on the outputs besides the pin's own capacitance. Each group
 gives its worst pin. The block's own slack comes from the SDC views on the netlist and SPEF, with the budgets, the
-drivers and the 5% derate. These are the figures of ``make views-figures`` in run ``power_lanes``, and all times
-are in ps.
+drivers and the 5% derate. These are the figures of ``make views-figures`` in run ``outline_skew``, and all
+times are in ps.
 
 ======  ==========  =====  =====  ===========  ===========  ===========  ==========
 corner  interface   setup  hold   output min   output max   setup slack  hold slack
 ======  ==========  =====  =====  ===========  ===========  ===========  ==========
-SS      eq_in       10.2   159.1                            110.7        60.3
-SS      cfg_in      13.6   167.5                            14.6         50.9
-SS      dm_out                    356.2        444.7        147.8        121.7
-SS      cfg_out                   350.9        416.7        107.0        116.5
-FF      eq_in       2.4    100.6                            242.5        21.5
-FF      cfg_in      4.2    99.5                             138.5        22.8
-FF      dm_out                    195.6        232.7        270.1        52.8
-FF      cfg_out                   190.2        218.2        215.4        47.6
+SS      eq_in       10.2   164.8                            111.7        54.8
+SS      cfg_in      13.1   147.2                            22.2         65.1
+SS      dm_out                    356.7        468.9        116.5        123.8
+SS      cfg_out                   350.1        394.2        124.9        117.6
+FF      eq_in       -0.2   110.4                            246.7        11.2
+FF      cfg_in      -1.1   95.7                             149.2        23.8
+FF      dm_out                    198.3        244.7        253.5        57.0
+FF      cfg_out                   197.1        212.9        216.8        55.8
 ======  ==========  =====  =====  ===========  ===========  ===========  ==========
 
 The hold figures are large because the data reach the input flops long before the clock does. An input held until
 the mean arrival at the flops (the budget's minimum delay of 0) meets them at both corners. The tightest interface
-is the configuration input at SS, with 14.6 ps of setup slack against its 390 ps budget.
+is the configuration input at SS, with 22.2 ps of setup slack against its 390 ps budget.
 
 Reset
 -----
