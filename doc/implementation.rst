@@ -103,10 +103,18 @@ VDD and 3.11% on VSS, and the trace gave the causes that set the present sizes:
 - The strip beside the register files. Their hold buffers and input logic draw the densest current, and their
   current climbed thin M5 straps to M6 straps 10.8 um apart (10 mV in M5, V5 and M6). M6 there is twice as dense.
 
-The grid now reads 1.61% on VDD and 1.60% on VSS. The tables before and after are in the IR drop record in
-``runs/``. The M5 straps take about 7% of the M5 tracks and the M6 straps about 7% of M6 (14% beside the files).
+The grid read 1.61% on VDD and 1.60% on VSS in release 1.0. The tables before and after are in the IR drop record
+in ``runs/``. The M5 straps take about 7% of the M5 tracks and the M6 straps about 7% of M6 (14% beside the files).
 Setup stayed positive at every corner, but the search array's paths lost about 10 ps against the first grid,
 part of which is the run-to-run spread of placement and routing.
+
+Release 1.1 read 1.91% on VSS at the west end of the first row above the west register file. The core straps
+stopped at the files' halos, so that row's lower rail had no via stack for 13 um, and the file's clock buffer had
+landed on it (the record of the west rail's drop in ``runs/``). In release 1.2 the core straps stop 1 um short of a
+file's top and cross both rails of that row. The M8 and M9 pairs stand 10.5 um apart, so that twenty M9 pairs of
+each net still span the narrower core, and they carry about 5% more current for each um2. The first layout of the
+new outline read 1.11% on VDD and 0.98% on VSS (run ``outline_grid``), the worst point being a clock buffer of
+the search array's history slots.
 
 Clock tree
 ----------
