@@ -113,8 +113,8 @@ stopped at the files' halos, so that row's lower rail had no via stack for 13 um
 landed on it (the record of the west rail's drop in ``runs/``). In release 1.2 the core straps stop 1 um short of a
 file's top and cross both rails of that row. The M8 and M9 pairs stand 10.5 um apart, so that twenty M9 pairs of
 each net still span the narrower core, and they carry about 5% more current for each um2. The first layout of the
-new outline read 1.11% on VDD and 0.98% on VSS (run ``outline_grid``), the worst point being a clock buffer of
-the search array's history slots.
+new outline read 1.11% on VDD and 0.98% on VSS (run ``outline_grid``), the worst point being the first clock buffer
+behind the search line's gate, beside its register files.
 
 Clock tree
 ----------

@@ -121,8 +121,8 @@ and M9 at a pitch of 10.5 um) read::
 ==============================  ==================  ======================
 worst point                     release 1.1 cpr     release 1.2 outline
 ==============================  ==================  ======================
-VDD                             1.61%, input128     1.11%, a clock buffer
-                                (2.40, 38.07)       of the search array
+VDD                             1.61%, input128     1.11%, the first clock
+                                (2.40, 38.07)       buffer of the search line
 VSS                             1.91%, input35      0.98%, the same buffer
                                 (2.40, 37.80)
 worst west input buffer, VSS    1.91%               0.86% (input62)
