@@ -105,3 +105,21 @@ the flops to suit the check. Both configurations lose the ``[[retimed]]`` entry,
 ``signoff/pending`` lists ``cpr:rtl:registers`` and ``cpr_eco:rtl:registers`` with reasons that start with
 'tool:'. The equivalence check of ``make signoff`` (``make equiv`` on the frozen and on the Vt-recovered
 netlist) stands in for the register check on these bits, and the release record gives its result.
+
+Sign-off 1.6d
+-------------
+
+Sign-off was updated to version 1.6d before the release 1.2 run, so we ran the register check again
+(``signoff run signoff/cpr.toml --only rtl -D flow=build/probe -j 2``, 19.0 minutes) on release 1.2's
+synthesized netlist placed into the floorplan outline (the flow's ``1_synth.v`` and ``4_scan.def``), with the
+configuration of this release, which has no entry. It still fails, on far fewer registers::
+
+    fail registers: 15 of 14898 registers' next states differ from the RTL: u_search.g_minimum[4].level_1[0][0], ...
+    note: 2 registers of the RTL have no partner: u_search.prefix[4][46], u_search.prefix[4][34]
+    note: 2 registers of the final netlist have no partner: u_search.prefix[4][0][10], u_search.prefix[4][1][10]
+
+The unpaired bits are the same kind as before: bit 10 of phases 0 and 1 of prefix row 4, which are
+``prefix[4][46]`` and ``prefix[4][34]`` in the RTL reader's folding with phase 0 in the top bits. The 15
+registers that differ are the first minimum level of lane 4, which reads them; 2,056 further points rest on
+the random runs. The rows in ``signoff/pending`` now give these figures. The release record gives the result of
+the whole sign-off on the routed netlists.
