@@ -121,5 +121,17 @@ configuration of this release, which has no entry. It still fails, on far fewer 
 The unpaired bits are the same kind as before: bit 10 of phases 0 and 1 of prefix row 4, which are
 ``prefix[4][46]`` and ``prefix[4][34]`` in the RTL reader's folding with phase 0 in the top bits. The 15
 registers that differ are the first minimum level of lane 4, which reads them; 2,056 further points rest on
-the random runs. The rows in ``signoff/pending`` now give these figures. The release record gives the result of
-the whole sign-off on the routed netlists.
+the random runs. The release commit's rows in ``signoff/pending`` quoted these figures.
+
+The whole sign-off of the release run then judged the routed netlist of the same synthesis and read what
+release 1.1's netlist had shown, not what the probe had::
+
+    fail registers: 230 of 14827 registers' next states differ from the RTL: u_search.g_minimum[1].level_1[0][0], ...
+    note: 87 registers of the RTL have no partner: u_search.prefix[7][46], u_search.prefix[7][45], ...
+    note: 87 registers of the final netlist have no partner: u_search.pair_sum[0][0][9], ...
+
+The 87 bits on each side are 80 of ``prefix`` and 7 of ``pair_sum``, and the 230 are 20 bits of ``running``
+and 15 bits of each of the 14 words of ``g_minimum[1..7].level_1``. The probe's netlist differs from the routed
+one by its scan flops being unstitched, by the tree, the repair buffers and the routing; which of these moves
+the check's pairing we did not find. The rows in ``signoff/pending`` were corrected after the release run to
+give both results.
