@@ -243,8 +243,8 @@ Release 1.1 was reviewed after its sign-off. These findings were answered in rel
      - medium
      - Each line's gate drives one buffer beside it, which drives the register files' buffers. The layout
        measures count the scan chain ends among the port registers, as sign-off does.
-     - clock skew record (clock tree stage), sign-off clocks of run ``outline_skew`` (19.2 ps and 32.6 ps),
-       release 1.2 record
+     - clock skew record (clock tree stage), sign-off clocks of run ``outline_skew`` and of the release 1.2 run
+       on both levels (port register skew 19.2 ps, clock skew 32.6 ps), release 1.2 record
    * - W2
      - Both sign-off configurations listed the search array's prefix and pair sums under ``[[retimed]]`` for a
        naming cause that the history does not support: synthesis names these flops as in release 1.0, where the
@@ -252,15 +252,16 @@ Release 1.1 was reviewed after its sign-off. These findings were answered in rel
      - low
      - The entry is gone. The register check leaves the words' sign bits unpaired although every bit computes
        the RTL's next state, so the check is open with a 'tool:' reason and the equivalence proof stands in.
-     - record of the register check's pairing, ``signoff/pending``, release 1.2 record (equivalence)
+     - record of the register check's pairing, ``signoff/pending``, release 1.2 record (register check still open
+       under the 'tool:' rows, equivalence passed on both final netlists)
    * - W3
      - Static IR drop on VSS rose to 1.91% at the west input buffers. The lower rail of the first row above the
        west register file had no via stack for 13 um, because the core straps stopped at the file's halo, and
        the file's clock buffer had moved onto it.
      - low
      - The core straps stop 1 um short of a file's top, so they cross both rails of that row.
-     - record of the west rail's drop, sign-off ir of run ``outline_grid`` (1.11% VDD, 0.98% VSS), release 1.2
-       record
+     - record of the west rail's drop, sign-off ir of run ``outline_grid`` (1.11% VDD, 0.98% VSS) and of the
+       release 1.2 run (1.09% VDD, 1.03% VSS, neither at the west buffers), release 1.2 record
    * - W4
      - The release 1.1 run was cloned at one commit and moved to another before its sign-off began.
      - low

@@ -114,7 +114,8 @@ landed on it (the record of the west rail's drop in ``runs/``). In release 1.2 t
 file's top and cross both rails of that row. The M8 and M9 pairs stand 10.5 um apart, so that twenty M9 pairs of
 each net still span the narrower core, and they carry about 5% more current for each um2. The first layout of the
 new outline read 1.11% on VDD and 0.98% on VSS (run ``outline_grid``), the worst point being the first clock buffer
-behind the search line's gate, beside its register files.
+behind the search line's gate, beside its register files. The release run, after the clock fix below, read 1.09%
+on VDD at the same buffer and 1.03% on VSS at the slip line's register-file clock buffer beside its gate.
 
 Clock tree
 ----------

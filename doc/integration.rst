@@ -20,8 +20,9 @@ timing budgets. For integration it changes:
 
 The view figures in these notes come from the Vt-recovered database of run ``outline_skew`` (a build of the
 design of commit eada0e4, whose flow and settings the release commit keeps). ``make views``, ``make
-views-compare`` and ``make views-figures`` wrote the views and their figures from that database, and the release
-record says whether the release run's checkout wrote the same.
+views-compare`` and ``make views-figures`` wrote the views and their figures from that database. The release run
+(commit d8b967b) built the same ECO database byte for byte, and the same targets in its checkout wrote the same
+comparison and figures (Release 1.2 run).
 
 Views
 -----
@@ -30,7 +31,7 @@ Views
 ``build/eco/10_eco``) and the GDS beside it, and then reads them back in fresh timing sessions (Project checks,
 Views read-back). In run ``power_lanes``, writing and reading back every view took 144 s, the model comparison
 3.0 minutes and the figures 106 s, while another build shared the machine. Run ``outline_skew`` took about
-as long. Each router session ran on 4 threads
+as long, and in the release 1.2 run the three targets took 5.9 minutes together. Each router session ran on 4 threads
 and each of the four read-back sessions on one.
 
 =====================  =========================================================================================
@@ -188,8 +189,9 @@ FF      cfg_out      34      145.1  146.8  4.1
 
 These are the figures of ``make views-figures`` in run ``outline_skew``. Sign-off's clock check counts the
 registers at the scan ports as well, 478 port registers in all, and holds them within 5% of the period (35.45 ps)
-in func mode. Its figures for release 1.2 come from the frozen layout of run ``outline_skew``, whose clock tree
-the Vt recovery keeps, and those for release 1.1 from its whole sign-off run. Times are in ps.
+in func mode. Its figures for release 1.2 come from the release run's sign-off of the frozen layout (the same as
+in run ``outline_skew``; the Vt-recovered layout read 19.23 ps at SS), and those for release 1.1 from its whole
+sign-off run. Times are in ps.
 
 ======  ==================  ========  =====================  =====================
 corner  1.2 worst arrival   1.2 mean  1.2 largest off mean   1.1 largest off mean
@@ -305,7 +307,9 @@ y 109.63 um). At the typical corner
 and the workload's full load, release 1.0 drew 116.2 mW in its whole sign-off run on the layout of commit c750c33,
 of which the nine register files took 67.1 mW (their Liberty power plus 2.5 mW each, as sign-off counts them).
 The whole sign-off run of release 1.1 read 106.7 mW on the layout of commit f33a695, of which the register files
-took 67.1 mW. Both runs average the workload run, its 900 idle rows included.
+took 67.1 mW, and the release 1.2 run 106.6 mW on the frozen layout of commit d8b967b (105.8 mW after the Vt
+recovery), of which the register files took 67.1 mW. These runs average the workload run, its 900 idle rows
+included.
 
 Static IR drop may be at most 2.5% of the supply on each rail, and the drops of the block and the chip grid add.
 The block's own share, fed ideally over its M9 pins, is:
@@ -313,32 +317,33 @@ The block's own share, fed ideally over its M9 pins, is:
 ======  =====================  ============================================  =================================
 rail    drop                   worst point                                   run
 ======  =====================  ============================================  =================================
-VDD     1.61% (11.2 mV)        an input buffer at the west edge (2.40,       release 1.1 whole sign-off run
-                               38.07)
-VSS     1.91% (13.4 mV)        an input buffer at the west edge (2.40,       release 1.1 whole sign-off run
-                               37.80)
+VDD     1.09% (7.66 mV)        the first clock buffer behind the search      release 1.2 run, ``cpr``
+                               line's gate (136.03, 25.65)
+VSS     1.03% (7.20 mV)        the slip line's register-file clock buffer    release 1.2 run, ``cpr``
+                               beside its gate (175.18, 44.28)
 ======  =====================  ============================================  =================================
 
-That leaves the chip's grid 0.59% (4.1 mV) of the VSS rail and 0.89% (6.2 mV) of the VDD rail down to the block's
-M9 pins. Release 1.0 read 1.61% and 1.60% (layout of commit c750c33). The Vt recovery changes no wire and lowers
-leakage, so the recovered database draws no more.
+That leaves the chip's grid 1.47% (10.3 mV) of the VSS rail and 1.41% (9.8 mV) of the VDD rail down to the
+block's M9 pins. The Vt-recovered database read 1.08% and 1.01% in the same run, since the recovery changes no
+wire and lowers leakage. Release 1.1 read 1.61% on VDD and 1.91% on VSS (worst at the west input buffers), and
+release 1.0 1.61% and 1.60% (layout of commit c750c33).
 
 Power
 ~~~~~
 
 We measure the standard cells' power at full load at TT with ``scripts/power_breakdown.py``, from the activity of
 a bench case in its load window on the Vt-recovered database. Release 1.1 gates the clocks of registers that load
-on few edges (Rousay-CPR implementation, Power). The figures of release 1.1 come from run ``power_lanes`` (Power
-recovery for release 1.1), and those of release 1.0 from the breakdown of release 1.0 (Power breakdown of release
-1.0).
+on few edges (Rousay-CPR implementation, Power). The figures of release 1.2 come from the release run's ECO
+database (Release 1.2 run), those of release 1.1 from run ``power_lanes`` (Power recovery for release 1.1), and
+those of release 1.0 from the breakdown of release 1.0 (Power breakdown of release 1.0).
 
-================================  ===========  ===========
-power at TT, full load            release 1.0  release 1.1
-================================  ===========  ===========
-standard cells, workload          67.26 mW     54.44 mW
-standard cells, qam64 case        69.75 mW     57.15 mW
-nine register files               69.45 mW     69.45 mW
-================================  ===========  ===========
+================================  ===========  ===========  ===========
+power at TT, full load            release 1.0  release 1.1  release 1.2
+================================  ===========  ===========  ===========
+standard cells, workload          67.26 mW     54.44 mW     54.22 mW
+standard cells, qam64 case        69.75 mW     57.15 mW     56.89 mW
+nine register files               69.45 mW     69.45 mW     69.45 mW
+================================  ===========  ===========  ===========
 
 Each register file draws 7.59 mW internal and 0.13 mW leakage. Its model gives the same energy on every clock edge
 whatever the read and write enables, so holding an enable low saves nothing. Only a stopped clock saves power,

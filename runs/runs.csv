@@ -21,3 +21,4 @@ release_1_1,2026-12-24,f33a695,make signoff (cpr and cpr_eco whole) on GDS,7.3,0
 clock_skew,2026-12-24,274bc77,clock tree,2.70,0,10.00,,,15599,88967
 outline_grid,2026-12-24,c8ecdb7,GDS and ECO; sign-off ir clocks slack electrical,6.22,0,10.81,,0,15831,
 outline_skew,2026-12-25,eada0e4,GDS and ECO; sign-off clocks slack; power,4.85,0,10.54,2,0,15836,92161
+release_1_2,2026-12-25,d8b967b,GDS and ECO; whole sign-off cpr and cpr_eco (OPEN: rtl); views,4.85,0,10.54,,0,15836,92152

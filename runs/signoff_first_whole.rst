@@ -22,24 +22,24 @@ faults not applicable. Both misses stand in ``signoff/pending``.
             fail drop/VSS: 3.111 % (at most 2.5), 21.8 mV at output343 (216.621, 32.94)
     ERROR record       runs/signoff.csv has no row for cpr: run once with --record, and commit it
 
-=====================================  ==========================
-figure                                 value
-=====================================  ==========================
-setup slack, worst of modes and corners +12.5 ps (func, SS)
-hold slack, worst                      +10.3 ps (func, FF)
-clock latency at SS                    230 ps
-clock skew                             24.6 ps
-port register skew                     13.9 ps (limit 35.5)
-clock slew at TT                       28.2 ps (limit 60)
-synthesized cells                      88,232
-placed cells                           100,834
-utilization                            71.6%
-router violations                      0
-power at TT, workload                  116.5 mW, of which 67.1 mW macros
-static drop                            3.57% VDD, 3.11% VSS
-coverage, lines and branches           100%, 100%
-mutants caught                         90% of all, 85% in control
-=====================================  ==========================
+=======================================  =================================
+figure                                   value
+=======================================  =================================
+setup slack, worst of modes and corners  +12.5 ps (func, SS)
+hold slack, worst                        +10.3 ps (func, FF)
+clock latency at SS                      230 ps
+clock skew                               24.6 ps
+port register skew                       13.9 ps (limit 35.5)
+clock slew at TT                         28.2 ps (limit 60)
+synthesized cells                        88,232
+placed cells                             100,834
+utilization                              71.6%
+router violations                        0
+power at TT, workload                    116.5 mW, of which 67.1 mW macros
+static drop                              3.57% VDD, 3.11% VSS
+coverage, lines and branches             100%, 100%
+mutants caught                           90% of all, 85% in control
+=======================================  =================================
 
 The drop is the one miss of the layout. Sign-off takes the register files' power from their Liberty and adds
 2.5 mW each, which gives 67 mW for the nine macros, three times the 22.5 mW that the grid was sized for. The worst
