@@ -53,12 +53,15 @@ power, workload run at TT         106.6 mW                   105.8 mW           
 leakage at TT                     1.45 mW                    1.35 mW                   1.45, 1.35 mW
 static drop, VDD                  1.09% (7.66 mV)            1.08% (7.55 mV)           1.61%
 static drop, VSS                  1.03% (7.20 mV)            1.01% (7.07 mV)           1.91%
-placed cells, wire                92,152, 399,662 um         the same                  92,531, 402,605 um
+placed cells, wire                92,152, 399,662 um         the same                  see below
 router violations, DRC judged     0, 0                       0, 0                      0, 0
 coverage, mutants (all, control)  100%, 90%, 85%             100%, 90%, 85%            100%, 90%, 85%
 frozen                            -                          0 added, 24,947 resized,  0 added, 22,386 resized,
                                                              0 moved, 0 rerouted       0 moved
 ================================  =========================  ========================  ========================
+
+Sign-off counts 92,152 placed cells, nine fewer than the 92,161 cells after routing in the README's power table,
+which gives 92,531 for release 1.1. The router's logs gave release 1.1 402,605 um of wire.
 
 The worst VDD point is the first clock buffer behind the search line's gate, ``clkbuf_0__015450_`` at (136.0,
 25.7), and the worst VSS point the slip line's register-file clock buffer beside its gate, ``u_slip.u_slip_line.
