@@ -271,4 +271,5 @@ Release 1.1 was reviewed after its sign-off. These findings were answered in rel
      - CI had not been timed since the flow gained its second routed repair.
      - low
      - CI's command was timed on a clean clone of a release 1.2 commit, and the README gives the figure.
-     - release 1.2 record
+     - release 1.2 record (``.ci/run`` passed in 1,141 s on a clean clone of commit 9e35ee0 with an empty home
+       folder)
