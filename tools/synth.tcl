@@ -30,6 +30,9 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# The declarations of the register arrays, for the names that the RTL check pairs
+write_elaborated_rtl -names $out_dir/elaborated.v
+
 # CLOCK GATING
 set_clock_gating -cells $clock_gate_cell -min_bits [lindex $clock_gate_bits 0] -max_bits [lindex $clock_gate_bits 1]
 
@@ -41,4 +44,5 @@ report_results > $out_dir/results.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 report_cell_usage -flat > $out_dir/cells.txt
 report_checks -path_count 20 -format end > $out_dir/ends.txt
-write_netlist -flat $out_dir/$design.v
+write_register_record -flat $out_dir/registers.tsv
+write_netlist -flat $out_dir/${design}_synthesized.v

@@ -2,8 +2,11 @@
 SYNTH_EFFORT ?= medium
 SYNTH_LEAK_PRICE ?= 0.1
 SYNTH_OPTIONS = SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE)
+SYNTH_SCRIPTS := tools/synth.tcl tools/tools.mk tools/register_names.py
 synthesize = FLOW_SETTINGS=flow/settings.tcl SYNTH_DIR=$(1) $(SYNTH_OPTIONS) \
-	gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }; \
+	$(PYTHON) tools/register_names.py --elaborated $(1)/elaborated.v --record $(1)/registers.tsv \
+	  --map $(1)/register_names.tsv $(1)/$(DESIGN)_synthesized.v $(1)/$(DESIGN).v > $(1)/register_names.txt && tail -1 $(1)/register_names.txt
 
 # PLACE AND ROUTE
 HOOK_DIR := tools/hooks
