@@ -31,7 +31,7 @@ flow: finish
 
 $(BUILD_DIR)/1_synth.sum: $(RTL_FILES) FORCE
 	@mkdir -p $(BUILD_DIR)/synth
-	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl tools/tools.mk "flow/settings.tcl:PLATFORM+CELL CHOICE" $(SDC_FILE) \
+	@$(STAMP) $@ $(RTL_FILES) $(SYNTH_SCRIPTS) "flow/settings.tcl:PLATFORM+CELL CHOICE" $(SDC_FILE) \
 	  TEST_PHASES=$(TEST_PHASES) $(SYNTH_OPTIONS)
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.sum

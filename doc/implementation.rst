@@ -33,6 +33,35 @@ release 1.2) and stops above 64%, which leaves room for a small RTL fix but not 
 not derived from. Taps, scan flops, timing repair and the clock tree take the utilization of cells, taps and macros
 to about 72% by the end of routing (``scripts/layout_measures.py``; the release record gives the figure).
 
+Register names
+--------------
+
+From release 1.2.1 synthesis names the flops of every register array with two or more unpacked dimensions by
+their bit in the word that the RTL check's reader folds, so that the check pairs each of them with its RTL register
+by name. Synthesis itself names such a flop by element and bit, and the reader keeps the first unpacked index and
+folds the further ones into one word in bit-stream order, with the first element in the top bits (IEEE 1800-2017,
+section 6.24.3). For an array ``m [A][B]`` of ``W``-bit words with packed range ``[W-1+L:L]``, bit ``b`` of element
+``[a][p]`` is named ``m[a][(B-1-p)*W + b-L]``. With more dimensions the further indices count in row-major order,
+the last one fastest.
+
+================================  ==========  =======  =======================  =====================
+array                             dimensions  word     synthesis names          folded names
+================================  ==========  =======  =======================  =====================
+``u_search.distance``             [8][4]      8 bits   ``distance[7][3][5]``    ``distance[7][5]``
+``u_search.g_history[0..7].row``  [8][4]      8 bits   ``row[2][0][7]``         ``row[2][31]``
+``u_search.single_sum``           [4][4]      9 bits   ``single_sum[1][2][8]``  ``single_sum[1][17]``
+``u_search.pair_sum``             [4][4]      10 bits  ``pair_sum[0][0][9]``    ``pair_sum[0][39]``
+``u_search.prefix``               [8][4]      12 bits  ``prefix[4][0][10]``     ``prefix[4][46]``
+================================  ==========  =======  =======================  =====================
+
+These are the twelve arrays of the design, 2,992 flops in all, and the second dimension of each is the test phase.
+``tools/register_names.py`` reads each array's sizes and word range from the declarations of the elaborated RTL and
+the flop of each bit from synthesis' register record, and renames the flops in the netlist that the floorplan reads.
+It stops on an array with a missing element, a flop that the netlist lacks or a name given twice. Only instance
+names change. Scan swap, the clock tree, repair and the Vt recovery keep them. The order was found on the register
+check: named with the first element in the low bits, the same flops paired by name and the registers behind them
+failed (``runs/rtl_pairing.rst``).
+
 Floorplan
 ---------
 

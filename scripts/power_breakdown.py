@@ -30,6 +30,10 @@ SEARCH_INDEX = {
     "error_active": ("lane",), "tap_select": ("lane",),
 }
 
+# Arrays of test phase words that synthesis names by bit of the folded word, phase 0 in the top bits
+TEST_PHASES = 4
+FOLDED_WIDTH = {"distance": 8, "row": 8, "prefix": 12, "single_sum": 9, "pair_sum": 10}
+
 
 class BreakdownError(Exception):
     pass
@@ -46,14 +50,15 @@ def search_place(name):
     per_lane = re.match(r"^g_(?:input|rotate|minimum)\[(\d+)\]\.(?:g_phase\[(\d+)\]\.)?", body)
     if per_lane:
         return (int(per_lane.group(1)), int(per_lane.group(2)) if per_lane.group(2) else None)
-    slot = re.match(r"^g_history\[\d+\]\.row\[(\d+)\]\[(\d+)\]", body)
-    if slot:
-        return (int(slot.group(1)), int(slot.group(2)))
-    match = re.match(r"^(\w+)((?:\[\d+\])*)", body)
+    match = re.match(r"^(?:g_history\[\d+\]\.)?(\w+)((?:\[\d+\])*)", body)
     fields = SEARCH_INDEX.get(match.group(1)) if match else None
+    if body.startswith("g_history["):
+        fields = ("lane", "phase")
     if fields is None:
         return (None, None)
     indices = [int(index) for index in re.findall(r"\[(\d+)\]", match.group(2))]
+    if match.group(1) in FOLDED_WIDTH and len(indices) == 2:
+        indices[1] = TEST_PHASES - 1 - indices[1] // FOLDED_WIDTH[match.group(1)]
     place = dict(zip(fields, indices))
     lane = place.get("lane")
     if "pair" in place:
