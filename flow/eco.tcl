@@ -204,40 +204,48 @@ set frozen_violators [limit_violators]
 
 # A swap reaches a path through its own cell and through the pins around it: its input pins load the
 # path's nets, its output slew reaches a path cell's other inputs, whose worst slew the timer carries on,
-# and a register's clock pin loads the clock buffer of the path's launch or capture register.
-proc net_cells {pin} {
-  lmap other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
-    if {[get_property $other is_port]} continue
-    get_full_name [get_cells -of_objects $other]
-  }
-}
-
-proc path_cells {path_end} {
-  set names {}
+# and a register's clock pin loads the clock buffer of the path's launch or capture register. That slew
+# can also come from further back, so where no swap lies on the nets of the path cells, each further ring
+# takes in the cells on the nets of the last ring's cells.
+proc path_cells {path_end rings} {
+  set cells {}
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
-      lappend names {*}[net_cells $other]
+    if {![get_property $pin is_port]} {
+      set cell [get_cells -of_objects $pin]
+      dict set cells [get_full_name $cell] $cell
     }
   }
-  return [lsort -unique $names]
+  for {set ring 0} {$ring < $rings} {incr ring} {
+    set wider $cells
+    foreach cell [dict values $cells] {
+      foreach pin [get_pins -of_objects $cell] {
+        foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+          if {![get_property $other is_port]} {
+            set owner [get_cells -of_objects $other]
+            dict set wider [get_full_name $owner] $owner
+          }
+        }
+      }
+    }
+    set cells $wider
+  }
+  return [dict keys $cells]
 }
 
 # After each round every mode is checked at both corners. A swap of this round on a path that went under
 # its margin, or at a pin that broke a slew or load limit, is taken back, and the check is repeated. Where
 # no swap of this round is to blame, the earlier swaps on the path go back instead.
 proc close_round {} {
-  global frozen_ends frozen_violators round_swaps history settled eco_repair_passes
+  global frozen_ends frozen_violators round_swaps history settled eco_repair_passes eco_repair_rings
   set taken 0
+  set rings 1
   for {set pass 1} {$pass <= $eco_repair_passes} {incr pass} {
     set misses {}
     dict for {end entry} [ends_under_margin] {
       lassign $entry slack path_end
       if {![dict exists $frozen_ends $end] || $slack < [lowest_slack [dict get $frozen_ends $end] 1e30]} {
-        dict set misses $end [path_cells $path_end]
+        dict set misses $end [path_cells $path_end $rings]
       }
     }
     foreach name [limit_violators] {
@@ -265,8 +273,17 @@ proc close_round {} {
       }
     }
     if {!$found} {
-      error "ECO: [dict keys $misses] miss their margins with no swap on their paths"
+      if {$rings < $eco_repair_rings} {
+        incr rings
+        puts "ECO pass $pass: no swap within reach, looking $rings nets from the paths"
+        continue
+      }
+      error "ECO: [dict keys $misses] miss their margins with no swap within $rings nets of their paths"
     }
+    if {$rings > 1} {
+      puts "ECO pass $pass: $found swaps taken back within $rings nets of the paths"
+    }
+    set rings 1
     incr taken $found
   }
   error "ECO: the round did not close in $eco_repair_passes passes"

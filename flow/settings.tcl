@@ -156,5 +156,6 @@ set eco_hold_margin 10               ;# the flow's hold margin
 set eco_frozen_drift 0.25            ;# ps that an end already under its margin may lose, never below zero
 set eco_round_floors {150 60 25 5}   ;# setup slack in ps from which each round takes its cells
 set eco_repair_passes 20
+set eco_repair_rings 3               ;# nets from a path within which a swap is taken back
 set eco_port_patterns {eq_* dm_* cfg_*}
 set eco_fixed_masters {^(TAPCELL|FILLER|DECAP|ICG)}
