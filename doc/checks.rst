@@ -144,12 +144,32 @@ the README's table. Parasitics are extracted from a routed layout and estimated 
   from and to the scan ports (the chain ends), the largest distance of the clock arrival from the mean over all
   flops, which must be within 30 ps at every corner
 
-Macros and clock gates are not counted as sinks.
+Macros and clock gates are not counted as sinks. A flop's arrival, the mean and the port registers are taken as
+sign-off takes them for its port register skew.
 
-The parasitics come from the kit's own extraction rules, and the clock arrivals come out lower and closer
-together than sign-off's. On the first layout of release 1.2 (before the register files' clock fix) the measure
-put the scan chain ends 21.5 ps from the mean where sign-off's port register skew read 47.6 ps, so it does not
-stand in for sign-off's figure.
+On a routed layout the wires are extracted with the kit's rules, after the platform's via resistances are set on
+the cut layers, because the kit's LEF leaves them at zero. The SPEF is written to ``layout.spef`` beside the results
+and read back at each corner. The measure cannot run when more than 1% of the drivers are left without
+parasitics. The frozen layout of release 1.2 leaves 91 of its 98,680 drivers without them.
+
+Until the run record "Clock arrivals at the port registers", the measure took the extractor's result without the
+SPEF. In a session of three corners that leaves every net without parasitics, so all routed figures of the measure
+until then were timed on the cells and their pin loads alone. On the frozen layout of release 1.2 the mean arrival
+at SS read 170.2 ps against sign-off's 254.2 ps, and the scan chain ends 22.9 ps from the mean against sign-off's
+19.2 ps. The 21.5 ps that it gave on the first layout of release 1.2, where sign-off read 47.6 ps, was taken with
+the same script, and we have not run that layout again. Such figures must not be compared with sign-off's or with
+the measure's later ones.
+
+On the frozen layout of the release 1.2 run the measure now writes the same SPEF as sign-off, and each of the
+14,869 flops gets sign-off's clock arrival within 0.01 ps at SS, TT and FF. Its port register figures are 19.2,
+17.5 and 16.9 ps at SS, TT and FF, the same as sign-off's. The measure may still not be used:
+
+- in place of sign-off's figure on a placed layout, where the wires are estimated from placement
+- for shift mode, which it does not time
+
+``layout_skewed.v`` had no flop on a scan port, so once the scan chain ends were counted the measure stopped on it
+with "no flop on a path -from scan_in[15]" and exit 2. The case now has one flop between scan_in[0] and
+scan_out[0], and the measure fails on it with the west input register 162.7 ps from the mean at SS.
 
 Simulation notes
 ----------------
@@ -183,7 +203,7 @@ scan_fork.v                        scan shift       cannot run, chain 7 forks
 scan_report_wrong_order.txt        scan shift       fails against scan_good.v, two flops swapped
 scan_report_synchronizer_last.txt  scan shift       fails against scan_good.v, a first stage ends a chain
 idle_busy/                         idle power       fails, the idle window lies inside the load window (100%)
-layout_skewed.v                    layout measures  fails, the west input register is 161 ps from the mean at SS
+layout_skewed.v                    layout measures  fails, the west input register is 163 ps from the mean at SS
 =================================  ===============  ==============================================================
 
 ``gen_idle_busy.py`` writes ``idle_busy/``: the workload case with its idle window moved to the middle of the load

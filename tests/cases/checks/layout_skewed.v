@@ -54,4 +54,5 @@ module cpr (clk_core, rst_n, eq_valid, eq_sync, eq_data, dm_valid, dm_sync, dm_d
   wire cfg_q;
   DFFHQNx1_ASAP7_75t_R cfg_in_reg (.CLK(clk_core), .D(cfg_in_valid), .QN(cfg_q));
   DFFHQNx1_ASAP7_75t_R cfg_out_reg (.CLK(clk_core), .D(cfg_q), .QN(cfg_in_ready));
+  DFFHQNx1_ASAP7_75t_R scan_reg (.CLK(clk_core), .D(scan_in[0]), .QN(scan_out[0]));
 endmodule
