@@ -135,3 +135,40 @@ and 15 bits of each of the 14 words of ``g_minimum[1..7].level_1``. The probe's 
 one by its scan flops being unstitched, by the tree, the repair buffers and the routing; which of these moves
 the check's pairing we did not find. The rows in ``signoff/pending`` were corrected after the release run to
 give both results.
+
+Release 1.2.1: names that follow the RTL reader
+-----------------------------------------------
+
+Release 1.2.1 adopts the folding of ``rtl_p_names2`` as a synthesis rule and applies it to every register array
+of two unpacked dimensions, not only to the prefix and pair sums. ``tools/register_names.py`` takes each array's
+sizes and word range from the elaborated RTL and renames 2,992 flops of twelve arrays (``distance``, the eight
+``g_history[k].row``, ``single_sum``, ``pair_sum`` and ``prefix``); the implementation notes give the rule. The
+netlist is otherwise byte for byte release 1.2's synthesis. We ran the register check on it with the
+configuration of this release, whose ``signoff/pending`` still held the two 'tool:' rows, on two threads:
+
+=================  ===========================================  ======  ==================================
+run                netlist                                      time    result
+=================  ===========================================  ======  ==================================
+``rtl_placed``     renamed synthesis placed into the floorplan  1523 s  PASS, 7 of 7 items, 2,052 points
+                   outline (``1_synth.v``, ``4_scan.def``)              on the random runs
+``rtl_routed``     routed layout of the same synthesis          1506 s  PASS, 7 of 7 items, 2,061 points
+                   (``9_final.def``)                                    on the random runs
+=================  ===========================================  ======  ==================================
+
+Both runs paired every register, and each noted that nothing failed under the row ``cpr:rtl:registers``::
+
+    PASS  rtl          7 of 7 items passed, 1506 s
+            note: not a full proof: 2061 of 46132 compare points rest on 20000 random cycles (u_anchor.im_zero, ...
+            note: nothing fails under the pending row cpr:rtl:registers in signoff 1.6d: remove the row if its fault is mended
+
+The registers item read "12820 of 14872 registers' next states proved equal to the RTL" on the placed netlist.
+The points that rest on the random runs are mostly the products of the anchor estimator and the interpolator and
+all 256 bits of the search array's distances, as on the release 1.2 run (2,053 points, the same 256 distance
+bits), now under their folded names. The routed netlist keeps all 2,992 new names through scan swap, the clock tree, repair
+and routing. Both rows were removed from ``signoff/pending``, and the release record gives the whole sign-off.
+
+The naming script was seen to stop on three bad inputs, each with exit 1: the elaborated RTL without the
+declaration of ``prefix[4][1]`` ("no declaration of element [4, 1] of [8, 4]"), a netlist in which one flop of
+the record was renamed ("1 flops of the record not found"), and a netlist in which another flop already carried
+one of the new names ("two instances named u_search.prefix[7][10]$_DFF_P_"). It cannot tell a wrong fold order
+from the right one, which only the register check shows (run ``rtl_p_names`` above).
