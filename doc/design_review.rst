@@ -273,3 +273,29 @@ Release 1.1 was reviewed after its sign-off. These findings were answered in rel
      - CI's command was timed on a clean clone of a release 1.2 commit, and the README gives the figure.
      - release 1.2 record (``.ci/run`` passed in 1,141 s on a clean clone of commit 9e35ee0 with an empty home
        folder)
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was reviewed after its sign-off. This finding was answered in release 1.2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - The layout measures and sign-off disagreed on clock arrivals at the port registers: the measure put the
+       scan chain ends 21.5 ps from the mean where sign-off read 47.6 ps on the first layout of release 1.2, and
+       22.9 ps against 19.2 ps on the release run.
+     - medium
+     - The measure had timed routed layouts without wire parasitics, because the timer keeps nothing of the
+       extraction alone. The extraction is now written as SPEF and read back, with the platform's via
+       resistances, in the layout measures and in the idle power and power breakdown scripts, which had the
+       same fault.
+     - record of the clock arrivals (19.2 ps against sign-off's 19.2 ps on the release 1.2 layout), release 1.2.1
+       record

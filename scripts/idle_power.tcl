@@ -21,9 +21,10 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
+source [file dirname [info script]]/extracted_wires.tcl
 switch $::env(PARASITICS) {
   extracted {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    read_extracted_wires $out_dir/$::env(WINDOW).spef {}
   }
   estimated {
     source $platform_dir/setRC.tcl

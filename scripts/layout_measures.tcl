@@ -20,41 +20,16 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# In a session of several corners extract_parasitics alone leaves every net without parasitics, so the SPEF is
-# written and read back for each corner. The kit's LEF gives the cuts no resistance, and the platform's via
-# values go on the cut layers first, as in sign-off's extraction.
+source [file dirname [info script]]/extracted_wires.tcl
 if {$::env(PARASITICS) eq "extracted"} {
-  set rc_file [open $platform_dir/setRC.tcl]
-  set vias [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $rc_file]]
-  close $rc_file
-  if {![llength $vias]} {
-    error "no via resistance in $platform_dir/setRC.tcl"
-  }
-  foreach {line layer kohm} $vias {
-    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohm * 1000.0}]
-  }
-  define_process_corner -ext_model_index 0 extracted
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set spef [file dirname $::env(MEASURES_OUT)]/layout.spef
-  write_spef $spef
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
+  set unannotated [read_extracted_wires [file dirname $::env(MEASURES_OUT)]/layout.spef $corners]
 } else {
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
-}
-with_output_to_variable text {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
-  error "no parasitic annotation report: $text"
+  set unannotated [unannotated_drivers]
 }
 puts $out "unannotated_drivers $unannotated"
-
-# at most 1% of drivers without wires
-if {$::env(PARASITICS) eq "extracted" && $unannotated > [llength [[ord::get_db_block] getNets]] / 100} {
-  error "$unannotated drivers have no extracted parasitics"
-}
 
 # UTILIZATION
 # Taps and macros count as used core area, fill and decap cells do not.

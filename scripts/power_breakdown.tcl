@@ -14,7 +14,10 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(LAYOUT_DEF)
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+# PARASITICS
+source [file dirname [info script]]/extracted_wires.tcl
+read_extracted_wires $out_dir/layout.spef {}
 
 # ACTIVITY
 read_saif -scope $::env(ACTIVITY_SCOPE) $::env(WINDOW_SAIF)
