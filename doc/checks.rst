@@ -99,7 +99,8 @@ Idle power
    SAIF with every pin of every instance.
 3. The timer reads the TT libraries, the layout and the functional constraints, and reports power in each window.
    Parasitics are extracted from a routed layout and estimated from a placed one, and the output says which. A
-   netlist alone is given pin loads only.
+   netlist alone is given pin loads only. The extraction is written as SPEF and read back, with the platform's via
+   resistances, as in the layout measures.
 4. Standard-cell power is the total less the macros. The check fails above 15% idle over load. It cannot run when
    the bench fails on the netlist, since the activity is then not the workload's, or when fewer than 95% of the
    pins have activity.
@@ -123,6 +124,11 @@ extracted from the layout:
 A cell counts to the unit in its name, or else to the units of the cells that it drives, and to ``shared`` where
 those are several. For a case that prints no load window, ``--load-rows FIRST END LATENCY`` gives it in input rows.
 The report goes to ``build/checks/power_breakdown.txt``, or another name given with ``--name``.
+
+The extraction is read back as in the idle power check. Until release 1.2.1 both scripts took the extractor's
+result without the SPEF, which leaves every net without wire parasitics, so their earlier figures lack the power
+of the wires. On the ECO database of the release 1.2 run the workload's standard cells read 54.22 mW that way and
+60.12 mW with the wires.
 
 Only a routed layout is read, since a placed one has no wires to extract. On the placed layout of the build of
 commit 1ffef49 (``5_place.def``) the script stopped with "is not routed" and exit 2. It also exits with 2 when the

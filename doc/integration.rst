@@ -7,8 +7,15 @@ inside and its supplies on M9 straps. Symbols enter on the west edge and leave o
 channel enters and leaves on the north edge, so slices can be chained north to north. What the ports do is in the
 interface notes (Rousay-CPR interface), and the arithmetic in the specification (Rousay-CPR specification).
 
-This is release 1.2, an area recovery of release 1.1 with the same function, latency, ports, pin order and
-timing budgets. For integration it changes:
+This is release 1.2.1. For integration it changes only the names of 2,992 flops in the netlist and the views:
+the flops of the search array's two-dimensional register arrays are named by their bit in the folded word
+(``u_search.prefix[4][46]$_DFF_P_`` for ``u_search.prefix[4][0][10]$_DFF_P_``), as the implementation notes'
+Register names give the rule. A chip-level script or formal check that names these flops must use the new names.
+The names moved placement, so the clock arrivals and the timing models' figures are those of the release 1.2.1
+build, while ports, pins, outline, supply and budgets are release 1.2's.
+
+Release 1.2 was an area recovery of release 1.1 with the same function, latency, ports, pin order and
+timing budgets. For integration it changed:
 
 - the outline, from 219.024 x 111.780 um to 213.840 x 109.080 um, with the pins on the same edges in the same
   order, spread over the shorter edges (Ports)
