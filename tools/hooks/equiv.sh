@@ -39,6 +39,15 @@ gatesyn ref --top "$design" "${lib_args[@]}" "${parameters[@]}" --remove-port sc
 # NETLIST
 python3 "$hook_dir/drop_ports.py" "$netlist" "$work_dir/inputs/net.v" scan_out
 
+# The stages know the flops that register_names.py renamed by their names from synthesis, and the search
+# lost its lead on the renamed netlist (over 300 s where it had taken 60), so the copy gets those names back.
+# Only instance names change.
+if [[ -f ${EQUIV_NAMES:-} ]]; then
+  python3 "$hook_dir/synthesis_names.py" "$EQUIV_NAMES" "$work_dir/inputs/net.v"
+else
+  echo "equiv.sh: no name table in '${EQUIV_NAMES:-}', the netlist keeps its names"
+fi
+
 # HINTS
 # The synthesis stages lead the search from the RTL to the netlist. The checker believes nothing in them,
 # so stale stages can cost time but never pass a wrong netlist. Without them the proof did not finish.
