@@ -22,3 +22,4 @@ clock_skew,2026-12-24,274bc77,clock tree,2.70,0,10.00,,,15599,88967
 outline_grid,2026-12-24,c8ecdb7,GDS and ECO; sign-off ir clocks slack electrical,6.22,0,10.81,,0,15831,
 outline_skew,2026-12-25,eada0e4,GDS and ECO; sign-off clocks slack; power,4.85,0,10.54,2,0,15836,92161
 release_1_2,2026-12-25,d8b967b,GDS and ECO; whole sign-off cpr and cpr_eco (OPEN: rtl); views,4.85,0,10.54,,0,15836,92152
+folded_names,2026-12-25,42956c3,GDS and ECO; sign-off rtl (placed and routed) slack electrical frozen; power with wires,3.43,0,11.04,2,0,15820,
