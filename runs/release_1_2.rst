@@ -78,7 +78,10 @@ load of 54.215 mW (3.5%).
 
 Standard-cell power at full load at TT, from ``scripts/power_breakdown.py`` on this run's ECO database (the
 workload and ``--test qam64 --load-rows 69 569 106``): 54.215 mW on the workload and 56.891 mW on qam64, the same as
-in run ``outline_skew``.
+in run ``outline_skew``. The breakdown and the idle check then timed the layout without its wires (record "Power with
+extracted wires", written for release 1.2.1). With the wires the same database reads 60.12 mW on the workload and
+63.02 mW on qam64, over the 55.0 and 57.7 mW limits, and the layout measures' port register figures of this run
+were also taken without wires (record "Clock arrivals at the port registers").
 
 ``make views views-compare views-figures`` then ran in the same checkout in 5.9 minutes and passed. Its
 ``compare.txt`` and ``figures.txt`` hold the same figures as those of run ``outline_skew`` that the integration

@@ -23,3 +23,4 @@ outline_grid,2026-12-24,c8ecdb7,GDS and ECO; sign-off ir clocks slack electrical
 outline_skew,2026-12-25,eada0e4,GDS and ECO; sign-off clocks slack; power,4.85,0,10.54,2,0,15836,92161
 release_1_2,2026-12-25,d8b967b,GDS and ECO; whole sign-off cpr and cpr_eco (OPEN: rtl); views,4.85,0,10.54,,0,15836,92152
 folded_names,2026-12-25,42956c3,GDS and ECO; sign-off rtl (placed and routed) slack electrical frozen; power with wires,3.43,0,11.04,2,0,15820,
+release_1_2_1,2026-12-25,df93b0d,GDS and ECO; whole sign-off cpr and cpr_eco (PASS); views,3.43,0,11.04,2,0,15820,91734
