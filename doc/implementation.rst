@@ -223,8 +223,11 @@ After each round every scene is checked. A swap is taken back when a path under 
 or load limit, has it on the net of one of the path's cells. Such a swap reaches the path through the load of
 its input pins, through its output slew at a path cell's other inputs (the timer carries the worst slew on),
 or through its clock pin on the clock buffer of the launch or capture register. An end that the frozen
-database already has under a margin may lose up to 0.25 ps of such drift, but never fall below zero. The
-margins are in the ECO section of ``flow/settings.tcl``.
+database already has under a margin may lose up to 0.25 ps of such drift, but never fall below zero. Where
+no swap of the round or of earlier rounds lies on the nets of the path's cells, the search widens by one net at a
+time, up to three nets from the path, because a slew from further back is carried on too. On the layout of release
+1.2.1 two ends were mended that way, with 59 and 38 swaps taken back two nets away. The margins are in the ECO
+section of ``flow/settings.tcl``.
 
 A swap never speeds up a data path, so the ECO needs no hold buffer, and if a round cannot be closed by taking
 swaps back the script stops rather than add cells. Sign-off's ``signoff/cpr_eco.toml`` therefore holds logic,
@@ -254,7 +257,8 @@ hold slack, FF (sign-off)           +10.4 ps  +10.9 ps
 ==================================  ========  ========
 
 These are the figures of release 1.0. On the layout of release 1.1 the ECO swapped SLVT from 23.6% to 12.2% of the
-cells and RVT from 47.1% to 61.9% (run ``power_lanes``), and the release record gives its sign-off figures.
+cells and RVT from 47.1% to 61.9% (run ``power_lanes``), and the release record gives its sign-off figures. On the layout of release 1.2.1 it moved SLVT from 24.9% to 12.5% and RVT from 46.0% to 61.0%,
+resizing 22,807 cells (Release 1.2.1 run).
 
 Power
 -----

@@ -25,11 +25,9 @@ timing budgets. For integration it changed:
 - the register check of sign-off, which is open with a 'tool:' reason, the equivalence proof standing in (the
   README gives the item)
 
-The view figures in these notes come from the Vt-recovered database of run ``outline_skew`` (a build of the
-design of commit eada0e4, whose flow and settings the release commit keeps). ``make views``, ``make
-views-compare`` and ``make views-figures`` wrote the views and their figures from that database. The release run
-(commit d8b967b) built the same ECO database byte for byte, and the same targets in its checkout wrote the same
-comparison and figures (Release 1.2 run).
+The view figures in these notes come from the release 1.2.1 run (commit df93b0d): ``make views``, ``make
+views-compare`` and ``make views-figures`` wrote the views and their figures from its Vt-recovered database, in the
+checkout of the run (Release 1.2.1 run).
 
 Views
 -----
@@ -38,7 +36,8 @@ Views
 ``build/eco/10_eco``) and the GDS beside it, and then reads them back in fresh timing sessions (Project checks,
 Views read-back). In run ``power_lanes``, writing and reading back every view took 144 s, the model comparison
 3.0 minutes and the figures 106 s, while another build shared the machine. Run ``outline_skew`` took about
-as long, and in the release 1.2 run the three targets took 5.9 minutes together. Each router session ran on 4 threads
+as long, in the release 1.2 run the three targets took 5.9 minutes together, and in the release 1.2.1 run 9.4
+minutes, while a CI run shared the machine. Each router session ran on 4 threads
 and each of the four read-back sessions on one.
 
 =====================  =========================================================================================
@@ -92,41 +91,41 @@ is the model less the block. Times are in ps.
 ================  =====  ======  ==========  =====  =====  ==========  =========  ==========
 port              mode   corner  arc         model  block  difference  underated  difference
 ================  =====  ======  ==========  =====  =====  ==========  =========  ==========
-eq_valid          func   SS      setup       10.2   10.3   +0.0        -0.1       +10.4
-eq_valid          func   SS      hold        164.8  164.8  +0.0        148.5      +16.3
-eq_valid          func   FF      setup       -0.2   -0.1   -0.1        -6.7       +6.5
-eq_valid          func   FF      hold        98.4   98.3   +0.0        88.9       +9.5
-dm_class[6]       func   SS      output max  468.9  492.0  -23.1       468.5      +0.3
-dm_class[6]       func   SS      output min  434.9  413.4  +21.5       435.2      -0.3
-dm_class[6]       func   FF      output max  244.5  256.5  -12.1       244.3      +0.1
-dm_class[6]       func   FF      output min  233.2  221.6  +11.6       233.2      -0.1
-cfg_in_valid      func   SS      setup       13.1   13.0   +0.1        -7.6       +20.7
-cfg_in_valid      func   SS      hold        147.2  147.2  +0.0        130.1      +17.0
-cfg_in_valid      func   FF      setup       -1.1   -1.1   +0.0        -13.1      +12.0
-cfg_in_valid      func   FF      hold        92.1   92.2   +0.0        82.2       +9.9
-cfg_out_data[31]  func   SS      output max  394.2  413.6  -19.4       393.9      +0.3
-cfg_out_data[31]  func   SS      output min  370.2  352.0  +18.2       370.5      -0.3
-cfg_out_data[31]  func   FF      output max  212.9  223.4  -10.5       212.8      +0.1
-cfg_out_data[31]  func   FF      output min  203.2  193.1  +10.1       203.3      +0.0
-scan_in[14]       shift  SS      setup       54.4   54.5   -0.1        33.7       +20.7
-scan_in[14]       shift  SS      hold        47.0   47.0   +0.0        25.6       +21.4
-scan_in[14]       shift  FF      setup       -2.5   -2.5   +0.0        -13.9      +11.3
-scan_in[14]       shift  FF      hold        52.7   52.7   +0.0        41.2       +11.5
-scan_out[0]       shift  SS      output max  545.7  572.6  -26.9       545.3      +0.4
-scan_out[0]       shift  SS      output min  520.0  494.5  +25.5       520.5      -0.6
-scan_out[0]       shift  FF      output max  287.7  301.5  -13.9       287.2      +0.5
-scan_out[0]       shift  FF      output min  276.7  262.9  +13.8       276.7      -0.1
+eq_valid          func   SS      setup       10.6   10.6   +0.0        0.7        +9.9
+eq_valid          func   SS      hold        150.7  150.7  +0.0        135.2      +15.4
+eq_valid          func   FF      setup       4.5    4.5    +0.0        -1.7       +6.2
+eq_valid          func   FF      hold        91.8   91.8   +0.0        82.6       +9.2
+dm_class[8]       func   SS      output max  466.6  489.8  -23.2       466.5      +0.1
+dm_class[8]       func   SS      output min  441.4  419.4  +22.0       441.4      -0.1
+dm_class[8]       func   FF      output max  245.0  257.1  -12.1       244.8      +0.1
+dm_class[8]       func   FF      output min  235.9  224.1  +11.8       235.8      +0.0
+cfg_in_valid      func   SS      setup       -1.2   -1.3   +0.0        -19.8      +18.6
+cfg_in_valid      func   SS      hold        152.7  152.7  +0.0        137.4      +15.3
+cfg_in_valid      func   FF      setup       -3.5   -3.5   +0.0        -14.7      +11.2
+cfg_in_valid      func   FF      hold        94.0   94.0   +0.0        84.9       +9.0
+cfg_out_data[23]  func   SS      output max  389.5  408.6  -19.2       389.2      +0.3
+cfg_out_data[23]  func   SS      output min  367.3  349.1  +18.2       367.5      -0.2
+cfg_out_data[23]  func   FF      output max  211.4  221.7  -10.3       211.1      +0.3
+cfg_out_data[23]  func   FF      output min  202.4  192.3  +10.1       202.4      -0.1
+scan_in[14]       shift  SS      setup       24.8   24.9   -0.1        5.1        +19.7
+scan_in[14]       shift  SS      hold        85.2   85.0   +0.1        65.3       +19.9
+scan_in[14]       shift  FF      setup       -20.5  -20.5  +0.0        -31.4      +10.8
+scan_in[14]       shift  FF      hold        70.6   70.7   +0.0        59.7       +11.0
+scan_out[0]       shift  SS      output max  518.7  544.5  -25.7       518.6      +0.2
+scan_out[0]       shift  SS      output min  496.1  471.7  +24.5       496.5      -0.4
+scan_out[0]       shift  FF      output max  274.6  288.0  -13.4       274.3      +0.3
+scan_out[0]       shift  FF      output min  263.5  250.4  +13.1       263.5      +0.0
 ================  =====  ======  ==========  =====  =====  ==========  =========  ==========
 
-The table is the one that ``make views-compare`` wrote to ``build/views/compare.txt`` in run ``outline_skew``,
-on the release 1.2 views. Each group's port is chosen anew for each set of views, so some differ from release
-1.1's (dm_class[6] for dm_data[141], cfg_out_data[31] for cfg_in_ready, scan_in[14] for scan_in[9]).
+The table is the one that ``make views-compare`` wrote to ``build/views/compare.txt`` in the release 1.2.1 run.
+Each group's port is chosen anew for each set of views, so some differ from release 1.2's (dm_class[8] for
+dm_class[6], cfg_out_data[23] for cfg_out_data[31]).
 
 - The models' setup and hold include the block's derates and match the derated block within 0.1 ps at every port
   and corner. In the release 1.0 views the hold of cfg_in_valid was the exception, 6.2 ps (SS) and 2.9 ps (FF)
-  above the block's own worst path. In the 1.1 and 1.2 views it differs by 0.1 ps at most. We have not traced the
+  above the block's own worst path. In the 1.1, 1.2 and 1.2.1 views it differs by 0.1 ps at most. We have not traced the
   cause of the old difference.
-- The models' clock-to-output carries no derate and matches the underated block within 0.6 ps. The 10 to 27 ps
+- The models' clock-to-output carries no derate and matches the underated block within 0.4 ps. The 10 to 26 ps
   between the model and the derated block is that derate, which the top adds.
 - The models are written in func mode, with scan_en held at 0, yet the scan ports' arcs match the shift-mode timing
   of the block.
@@ -179,44 +178,44 @@ on clk_core, and the largest distance of any of them from the mean arrival of al
 layout measures hold that distance within 30 ps at every corner (Project checks, Layout measures). Times are in
 ps.
 
-======  ===========  ======  =====  =====  =====================
-corner  registers    flops   min    max    largest off the mean
-======  ===========  ======  =====  =====  =====================
-SS      all flops    14,869  238.4  271.1  mean 253.1
-SS      eq_in        162     245.7  260.4  7.4
-SS      cfg_in       71      255.5  257.0  3.9
-SS      dm_out       186     259.7  264.0  10.9
-SS      cfg_out      34      255.8  257.0  3.9
-FF      all flops    14,869  130.6  158.6  mean 142.7
-FF      eq_in        162     143.3  151.2  8.4
-FF      cfg_in       71      144.4  146.6  3.9
-FF      dm_out       186     148.0  151.2  8.4
-FF      cfg_out      34      145.1  146.8  4.1
-======  ===========  ======  =====  =====  =====================
+======  =========  ======  =====  =====  ====================
+corner  registers  flops   min    max    largest off the mean
+======  =========  ======  =====  =====  ====================
+SS      all flops  14,869  233.1  266.2  mean 248.8
+SS      eq_in      162     237.7  245.9  11.1
+SS      cfg_in     71      241.6  254.2  7.2
+SS      dm_out     186     240.3  254.4  8.4
+SS      cfg_out    34      241.6  250.0  7.2
+FF      all flops  14,869  130.8  153.6  mean 142.3
+FF      eq_in      162     135.4  140.5  6.8
+FF      cfg_in     71      137.6  146.2  4.7
+FF      dm_out     186     137.2  145.8  5.0
+FF      cfg_out    34      137.6  143.9  4.7
+======  =========  ======  =====  =====  ====================
 
-These are the figures of ``make views-figures`` in run ``outline_skew``. Sign-off's clock check counts the
+These are the figures of ``make views-figures`` in the release 1.2.1 run. Sign-off's clock check counts the
 registers at the scan ports as well, 478 port registers in all, and holds them within 5% of the period (35.45 ps)
-in func mode. Its figures for release 1.2 come from the release run's sign-off of the frozen layout (the same as
-in run ``outline_skew``; the Vt-recovered layout read 19.23 ps at SS), and those for release 1.1 from its whole
-sign-off run. Times are in ps.
+in func mode. Its figures for releases 1.2.1 and 1.2 come from the release runs' sign-off of the frozen layout (the
+Vt-recovered layout of 1.2.1 read 13.25 ps at SS), and those for release 1.1 from its whole sign-off run. Times
+are in ps.
 
-======  ==================  ========  =====================  =====================
-corner  1.2 worst arrival   1.2 mean  1.2 largest off mean   1.1 largest off mean
-======  ==================  ========  =====================  =====================
-SS      273.4               254.2     19.2                   33.5
-TT      200.8               183.3     17.5                   20.9
-FF      160.6               143.7     16.9                   13.6
-======  ==================  ========  =====================  =====================
+======  ===================  ==========  ======================  ====================  ====================
+corner  1.2.1 worst arrival  1.2.1 mean  1.2.1 largest off mean  1.2 largest off mean  1.1 largest off mean
+======  ===================  ==========  ======================  ====================  ====================
+SS      263.1                249.9       13.2                    19.2                  33.5
+TT      192.9                181.1       11.8                    17.5                  20.9
+FF      153.8                143.1       10.7                    16.9                  13.6
+======  ===================  ==========  ======================  ====================  ====================
 
-At every corner the worst port register of release 1.2 is ``u_search_line.held_row[1]``, a search line read
-register at a scan chain end. In release 1.1 it was ``u_anchor_line.held_row[128]``, the last flop of scan chain
+At every corner the worst port register of release 1.2.1 is ``u_search_line.held_row[4]``, a search line read
+register at a scan chain end, and in release 1.2 it was ``u_search_line.held_row[1]``. In release 1.1 it was ``u_anchor_line.held_row[128]``, the last flop of scan chain
 3, which the anchor line's slow gate had put 33.5 ps after the mean (the implementation notes' Clock tree).
-Sign-off's clock skew over all flops fell from 48.5 to 32.6 ps at SS, between the anchor's window registers
-(240.9 ps) and the search line's read registers (273.4 ps).
+Sign-off's clock skew over all flops fell from 48.5 ps (release 1.1) to 32.6 ps (release 1.2) and 30.9 ps
+(release 1.2.1) at SS.
 
-The arrival at the reference pin of the SDC views is 253.2 ps at SS and 142.7 ps at FF. The timing models give the
+The arrival at the reference pin of the SDC views is 248.9 ps at SS and 142.2 ps at FF. The timing models give the
 insertion delay from the pin, without a driver, as the clock tree paths of clk_core. At a clock slew of 20 ps they
-span 204.1 to 274.2 ps at SS and 118.0 to 168.3 ps at FF.
+span 198.6 to 261.5 ps at SS and 118.6 to 157.4 ps at FF.
 
 Interface timing
 ----------------
@@ -224,25 +223,25 @@ Interface timing
 The models' setup and hold are counted from the clock edge at the clk_core pin, and their clock-to-output from the
 same edge, at 20 ps slew on clock and data and 5 fF on the outputs besides the pin's own capacitance. Each group
 gives its worst pin. The block's own slack comes from the SDC views on the netlist and SPEF, with the budgets, the
-drivers and the 5% derate. These are the figures of ``make views-figures`` in run ``outline_skew``, and all
+drivers and the 5% derate. These are the figures of ``make views-figures`` in the release 1.2.1 run, and all
 times are in ps.
 
-======  ==========  =====  =====  ===========  ===========  ===========  ==========
-corner  interface   setup  hold   output min   output max   setup slack  hold slack
-======  ==========  =====  =====  ===========  ===========  ===========  ==========
-SS      eq_in       10.2   164.8                            111.7        54.8
-SS      cfg_in      13.1   147.2                            22.2         65.1
-SS      dm_out                    356.7        468.9        116.5        123.8
-SS      cfg_out                   350.1        394.2        124.9        117.6
-FF      eq_in       -0.2   110.4                            246.7        11.2
-FF      cfg_in      -1.1   95.7                             149.2        23.8
-FF      dm_out                    198.3        244.7        253.5        57.0
-FF      cfg_out                   197.1        212.9        216.8        55.8
-======  ==========  =====  =====  ===========  ===========  ===========  ==========
+======  =========  =====  =====  ==========  ==========  ===========  ==========
+corner  interface  setup  hold   output min  output max  setup slack  hold slack
+======  =========  =====  =====  ==========  ==========  ===========  ==========
+SS      eq_in      10.6   163.8                          116.7        51.8
+SS      cfg_in     -1.2   152.7                          35.6         59.6
+SS      dm_out                   348.9       466.6       114.8        119.7
+SS      cfg_out                  344.8       389.5       126.0        115.9
+FF      eq_in      4.5    103.5                          241.9        17.9
+FF      cfg_in     -3.5   96.7                           149.4        20.3
+FF      dm_out                   192.9       245.0       253.0        52.0
+FF      cfg_out                  194.5       211.4       218.4        53.7
+======  =========  =====  =====  ==========  ==========  ===========  ==========
 
 The hold figures are large because the data reach the input flops long before the clock does. An input held until
 the mean arrival at the flops (the budget's minimum delay of 0) meets them at both corners. The tightest interface
-is the configuration input at SS, with 22.2 ps of setup slack against its 390 ps budget.
+is the configuration input at SS, with 35.6 ps of setup slack against its 390 ps budget.
 
 Reset
 -----
@@ -315,24 +314,25 @@ and the workload's full load, release 1.0 drew 116.2 mW in its whole sign-off ru
 of which the nine register files took 67.1 mW (their Liberty power plus 2.5 mW each, as sign-off counts them).
 The whole sign-off run of release 1.1 read 106.7 mW on the layout of commit f33a695, of which the register files
 took 67.1 mW, and the release 1.2 run 106.6 mW on the frozen layout of commit d8b967b (105.8 mW after the Vt
-recovery), of which the register files took 67.1 mW. These runs average the workload run, its 900 idle rows
+recovery), of which the register files took 67.1 mW. The release 1.2.1 run read 106.5 mW on the frozen layout of
+commit df93b0d and 105.7 mW after the Vt recovery. These runs average the workload run, its 900 idle rows
 included.
 
 Static IR drop may be at most 2.5% of the supply on each rail, and the drops of the block and the chip grid add.
 The block's own share, fed ideally over its M9 pins, is:
 
-======  =====================  ============================================  =================================
-rail    drop                   worst point                                   run
-======  =====================  ============================================  =================================
-VDD     1.09% (7.66 mV)        the first clock buffer behind the search      release 1.2 run, ``cpr``
-                               line's gate (136.03, 25.65)
-VSS     1.03% (7.20 mV)        the slip line's register-file clock buffer    release 1.2 run, ``cpr``
-                               beside its gate (175.18, 44.28)
-======  =====================  ============================================  =================================
+====  ===============  =========================================  ==========================
+rail  drop             worst point                                run
+====  ===============  =========================================  ==========================
+VDD   1.15% (8.03 mV)  the first clock buffer behind the search   release 1.2.1 run, ``cpr``
+                       line's gate (136.03, 26.19)
+VSS   1.00% (7.03 mV)  a leaf buffer of the search array's gated  release 1.2.1 run, ``cpr``
+                       clock (181.33, 97.20)
+====  ===============  =========================================  ==========================
 
-That leaves the chip's grid 1.47% (10.3 mV) of the VSS rail and 1.41% (9.8 mV) of the VDD rail down to the
-block's M9 pins. The Vt-recovered database read 1.08% and 1.01% in the same run, since the recovery changes no
-wire and lowers leakage. Release 1.1 read 1.61% on VDD and 1.91% on VSS (worst at the west input buffers), and
+That leaves the chip's grid 1.50% (10.5 mV) of the VSS rail and 1.35% (9.5 mV) of the VDD rail down to the
+block's M9 pins. The Vt-recovered database read 1.13% and 0.99% in the same run, since the recovery changes no
+wire and lowers leakage. Release 1.2 read 1.09% on VDD and 1.03% on VSS, release 1.1 read 1.61% on VDD and 1.91% on VSS (worst at the west input buffers), and
 release 1.0 1.61% and 1.60% (layout of commit c750c33).
 
 Power
@@ -342,15 +342,20 @@ We measure the standard cells' power at full load at TT with ``scripts/power_bre
 a bench case in its load window on the Vt-recovered database. Release 1.1 gates the clocks of registers that load
 on few edges (Rousay-CPR implementation, Power). The figures of release 1.2 come from the release run's ECO
 database (Release 1.2 run), those of release 1.1 from run ``power_lanes`` (Power recovery for release 1.1), and
-those of release 1.0 from the breakdown of release 1.0 (Power breakdown of release 1.0).
+those of release 1.0 from the breakdown of release 1.0 (Power breakdown of release 1.0). Until release 1.2.1 the breakdown
+timed the layout without its wires, and the rows without wires are those figures. With the wires release 1.2.1
+draws 59.98 mW on the workload and 62.92 mW on qam64, over the 55.0 and 57.7 mW that the targets allow (Power with
+extracted wires).
 
-================================  ===========  ===========  ===========
-power at TT, full load            release 1.0  release 1.1  release 1.2
-================================  ===========  ===========  ===========
-standard cells, workload          67.26 mW     54.44 mW     54.22 mW
-standard cells, qam64 case        69.75 mW     57.15 mW     56.89 mW
-nine register files               69.45 mW     69.45 mW     69.45 mW
-================================  ===========  ===========  ===========
+==========================  ===========  ===========  ===========  =============
+power at TT, full load      release 1.0  release 1.1  release 1.2  release 1.2.1
+==========================  ===========  ===========  ===========  =============
+standard cells, workload    67.26 mW     54.44 mW     54.22 mW     -
+the same with wires         -            -            60.12 mW     59.98 mW
+standard cells, qam64 case  69.75 mW     57.15 mW     56.89 mW     -
+the same with wires         -            -            63.02 mW     62.92 mW
+nine register files         69.45 mW     69.45 mW     69.45 mW     69.45 mW
+==========================  ===========  ===========  ===========  =============
 
 Each register file draws 7.59 mW internal and 0.13 mW leakage. Its model gives the same energy on every clock edge
 whatever the read and write enables, so holding an enable low saves nothing. Only a stopped clock saves power,
