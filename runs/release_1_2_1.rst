@@ -95,6 +95,7 @@ X1 arrivals     the layout measures read 13.2 ps at the scan ends where sign-off
 What was not run
 ----------------
 
-- CI's command ran on a clean clone of commit 7bd2cb8 while the views were written; the README gives its time.
+- CI's command was not timed alone: ``.ci/run`` passed in 2,015 s on a clean clone of commit 7bd2cb8 with an
+  empty home folder, while the views of this run were written beside it.
 - The power breakdown on this run's own ECO database; it was taken on a byte-identical DEF.
 - No change was tried to bring standard-cell power under its limits.
