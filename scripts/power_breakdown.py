@@ -17,6 +17,8 @@ from simulation import ROOT, SimulationError
 
 MIN_ANNOTATED_PCT = 95.0
 PERIOD_NS = 0.709
+SUPPLY_V = 0.7              # TT supply of the power analysis
+TOP_NETS = 20
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
 KINDS = ("clock tree buffers and gates", "register clock pins", "register data and internal",
          "combinational", "leakage")
@@ -86,6 +88,73 @@ def read_instances(path):
     if not rows:
         raise BreakdownError(f"{path}: no instances")
     return rows
+
+
+def read_nets(path):
+    """Pin and wire capacitance in farads of every signal net, by its netlist name."""
+    nets = {}
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        if header != ["net", "pin_cap_f", "wire_cap_f"]:
+            raise BreakdownError(f"{path}: unexpected header {header}")
+        for number, line in enumerate(table, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3:
+                raise BreakdownError(f"{path}:{number}: {len(fields)} fields")
+            try:
+                pin, wire = (float(value) for value in fields[1:])
+            except ValueError:
+                raise BreakdownError(f"{path}:{number}: unparsed figures {fields[1:]}")
+            nets[fields[0].replace("\\", "")] = (pin, wire)
+    if not nets:
+        raise BreakdownError(f"{path}: no nets")
+    return nets
+
+
+def routed_lengths(layout, names):
+    """Routed length in um of the named nets, from the wire segments of the layout's NETS section."""
+    text = Path(layout).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, flags=re.M)
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, flags=re.M | re.S)
+    if not units or not section:
+        raise BreakdownError(f"{layout}: no distance units or no NETS section")
+    wanted = {name: 0 for name in names}
+    lengths = {}
+    for statement in section.group(1).split(";"):
+        head = re.match(r"\s*-\s+(\S+)", statement)
+        if not head or head.group(1).replace("\\", "") not in wanted:
+            continue
+        total = 0
+        for segment in re.split(r"\b(?:ROUTED|NEW)\b", statement)[1:]:
+            points = []
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment):
+                last = points[-1] if points else None
+                point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
+                points.append(point)
+            total += sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(points, points[1:]))
+        lengths[head.group(1).replace("\\", "")] = total / int(units.group(1))
+    missing = [name for name in wanted if name not in lengths]
+    if missing:
+        raise BreakdownError(f"{layout}: no routed wires for {missing}")
+    return lengths
+
+
+def read_unannotated(path):
+    """Driver pins that the timer reports without parasitics."""
+    text = Path(path).read_text()
+    found = re.search(r"Found (\d+) unannotated drivers", text)
+    if not found:
+        raise BreakdownError(f"{path}: no count of unannotated drivers")
+    pins = [line.strip().replace("\\", "") for line in text.splitlines()
+            if line.startswith(" ") and line.strip() and not line.strip().startswith("Found")]
+    if len(pins) != int(found.group(1)):
+        raise BreakdownError(f"{path}: {found.group(1)} unannotated drivers counted, {len(pins)} listed")
+    return pins
+
+
+def register_group(name):
+    """A register's array: its name without the cell suffix that synthesis gives it and with its indices blank."""
+    return re.sub(r"\[\d+\]", "[]", re.sub(r"\$_\w+$", "", name))
 
 
 def owners(top, rows):
@@ -160,6 +229,105 @@ def register_toggles(top, rows, activity, cycles):
     return rates
 
 
+def net_drivers(top):
+    """Driving instance and pin, and the number of input pins, of every net; a port drives the nets it names."""
+    drivers = {name: ("port", "-", name) for name in top.ports}
+    fanout = defaultdict(int)
+    for instance in top.instances:
+        for pin, expression in instance.pins.items():
+            for _, net in pin_bits(expression, pin):
+                if net in ("0", "1"):
+                    continue
+                if pin in OUTPUT_PINS or pin.endswith("_out"):
+                    drivers[net] = (instance.name, instance.master, pin)
+                else:
+                    fanout[net] += 1
+    return drivers, fanout
+
+
+def nets_report(top, rows, resolved, nets, activity, cycles, layout):
+    """Switched capacitance of every net (capacitance times toggles per cycle), the largest nets and the wire share
+    of each unit's switching."""
+    bits = activity["bits"]
+    drivers, fanout = net_drivers(top)
+    missing = [net for net in drivers if net not in nets and net not in top.ports]
+    if len(missing) > 0.01 * len(drivers):
+        raise BreakdownError(f"{len(missing)} driven nets have no capacitance, such as {missing[:3]}")
+    table = []
+    unit_total = defaultdict(float)
+    unit_wire = defaultdict(float)
+    for net, (pin, wire) in nets.items():
+        if net not in bits or net not in drivers:
+            continue
+        rate = bits[net][3] / cycles
+        driver, master, port = drivers[net]
+        row = rows.get(driver)
+        if driver == "port":
+            unit = "ports"
+        elif row and row["kind"] == "clock":
+            unit = "clock tree"
+        else:
+            unit = label(resolved.get(driver, ({"top"}, set()))[0])
+        unit_total[unit] += (pin + wire) * rate
+        unit_wire[unit] += wire * rate
+        table.append(((pin + wire) * rate, net, driver, master, port, fanout.get(net, 0), pin, wire, rate, unit))
+    table.sort(reverse=True)
+    # The clock nets lead the table, so the largest nets of the data paths get a table of their own.
+    largest = table[:TOP_NETS]
+    data_nets = [entry for entry in table if entry[9] != "clock tree"][:TOP_NETS]
+    lengths = routed_lengths(layout, {entry[1] for entry in largest + data_nets})
+    watts = 0.5 * SUPPLY_V ** 2 / (PERIOD_NS * 1e-9)   # per farad toggled each cycle
+    lines = []
+    for title, entries in (("net", largest), ("data net", data_nets)):
+        lines += ["", f"{title}\tunit\tdriver\tdriver cell\tfanout\tlength um\tpin fF\twire fF\ttoggles per cycle\t"
+                      f"switched fF per cycle\tuW"]
+        for switched, net, driver, master, port, loads, pin, wire, rate, unit in entries:
+            lines.append(f"{net}\t{unit}\t{driver}/{port}\t{master}\t{loads}\t{lengths[net]:.1f}\t{pin * 1e15:.2f}"
+                         f"\t{wire * 1e15:.2f}\t{rate:.3f}\t{switched * 1e15:.2f}\t{switched * watts * 1e6:.1f}")
+    lines += ["", "unit\tswitched fF per cycle\tof it in wires\twire share\tswitching mW (capacitance model)"]
+    for unit in sorted(unit_total, key=lambda item: -unit_total[item]):
+        total = unit_total[unit]
+        lines.append(f"{unit}\t{total * 1e15:.1f}\t{unit_wire[unit] * 1e15:.1f}\t"
+                     f"{100 * unit_wire[unit] / total if total else 0:.1f}%\t{total * watts * 1e3:.3f}")
+    return lines
+
+
+def registers_report(rows, resolved, rates, top):
+    """Register arrays by their clock pin power: count, clock pin and data power, and output toggles."""
+    groups = defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    for name, row in rows.items():
+        if row["kind"] != "register":
+            continue
+        group = groups[register_group(name)]
+        group[0] += 1
+        group[1] += row["clock_pin"]
+        group[2] += row["internal"] + row["switching"] - row["clock_pin"]
+        group[3] += rates.get(name) or 0.0
+    lines = ["", "register array\tregisters\tclock pins mW\tdata and internal mW\ttoggles per cycle"]
+    ranked = sorted(groups.items(), key=lambda item: -(item[1][1] + item[1][2]))
+    for group, (count, clock_pin, data, toggles) in ranked[:40]:
+        lines.append(f"{group}\t{count}\t{clock_pin * 1e3:.3f}\t{data * 1e3:.3f}\t{toggles / count:.3f}")
+    return lines
+
+
+def unannotated_report(top, nets, unannotated):
+    """Each driver pin without parasitics, with the net on it, the number of pins that the net loads and its
+    wire capacitance."""
+    connected = {}
+    drivers, fanout = net_drivers(top)
+    for net, (instance, master, pin) in drivers.items():
+        connected[f"{instance}/{pin}"] = (net, master)
+    lines = ["", f"drivers without parasitics\t{len(unannotated)}", "driver pin\tcell\tnet\tloads\twire fF"]
+    for pin in unannotated:
+        net, master = connected.get(pin, ("-", "-"))
+        if net == "-":
+            instance = next((item for item in top.instances if item.name == pin.rsplit("/", 1)[0]), None)
+            master = instance.master if instance else "-"
+        wire = nets.get(net, (0.0, 0.0))[1]
+        lines.append(f"{pin}\t{master}\t{net}\t{fanout.get(net, 0)}\t{wire * 1e15:.2f}")
+    return lines
+
+
 def label(units):
     return next(iter(units)) if len(units) == 1 else "shared"
 
@@ -170,6 +338,9 @@ def main():
     parser.add_argument("--test", default="workload")
     parser.add_argument("--load-rows", type=int, nargs=3, metavar=("FIRST", "END", "LATENCY"),
                         help="input rows of the load and the latency, for a case that prints no load window")
+    parser.add_argument("--window", type=float, nargs=2, metavar=("START_NS", "END_NS"),
+                        help="an activity window of its own instead of the load")
+    parser.add_argument("--whole", action="store_true", help="the whole run, from time 0 to its last edge")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--name", default="power_breakdown")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "checks")
@@ -208,7 +379,13 @@ def main():
         if not passed:
             raise BreakdownError(f"the bench fails on this netlist, see {log}")
         figures = dict(re.findall(r"^FIGURE (\w+) ([-\d.]+)$", text, flags=re.M))
-        if args.load_rows:
+        if args.whole:
+            if "cycles" not in figures:
+                raise BreakdownError(f"case {args.test} prints no cycle count")
+            start_ns, end_ns = 0.0, PERIOD_NS / 2 + int(figures["cycles"]) * PERIOD_NS
+        elif args.window:
+            start_ns, end_ns = args.window
+        elif args.load_rows:
             first, end, latency = args.load_rows
             half = PERIOD_NS / 2
             start_ns, end_ns = half + (first + latency) * PERIOD_NS, half + end * PERIOD_NS
@@ -219,7 +396,7 @@ def main():
         if not end_ns > start_ns:
             raise BreakdownError(f"empty load window {start_ns} to {end_ns} ns")
         cycles = (end_ns - start_ns) / PERIOD_NS
-        print(f"case {args.test}, load window {start_ns:.3f} to {end_ns:.3f} ns ({cycles:.0f} cycles)")
+        print(f"case {args.test}, window {start_ns:.3f} to {end_ns:.3f} ns ({cycles:.0f} cycles)")
         activity = read_activity(vcd, {"load": (start_ns, end_ns)})["load"]
         vcd.unlink()
         modules = parse(netlist)
@@ -230,7 +407,7 @@ def main():
             raise BreakdownError(f"{missing} of {pins} pins have a net that the dump lacks")
 
         # POWER
-        for stale in ("instances.tsv", "power.txt", "annotation.txt"):
+        for stale in ("instances.tsv", "power.txt", "annotation.txt", "nets.tsv", "unannotated.txt"):
             (run_dir / stale).unlink(missing_ok=True)
         with open(run_dir / "power.log", "w") as out:
             code = subprocess.run(["openroad", "-no_splash", "-exit", str(ROOT / "scripts" / "power_breakdown.tcl")],
@@ -243,6 +420,8 @@ def main():
             raise BreakdownError(f"only {annotated:.1f}% of pins have activity")
         groups = read_power(run_dir / "power.txt")
         rows = read_instances(run_dir / "instances.tsv")
+        nets = read_nets(run_dir / "nets.tsv")
+        unannotated = read_unannotated(run_dir / "unannotated.txt")
     except (BreakdownError, PowerError, NetlistError, SimulationError, OSError, subprocess.TimeoutExpired) as error:
         print(f"power_breakdown: ERROR {error}", file=sys.stderr)
         sys.exit(2)
@@ -289,7 +468,7 @@ def main():
     def mw(value):
         return f"{value * 1e3:.3f}"
 
-    lines = [f"case {args.test}, {cycles:.0f} cycles from {start_ns:.3f} ns, {args.layout}",
+    lines = [f"case {args.test}, {cycles:.0f} cycles from {start_ns:.3f} to {end_ns:.3f} ns, {args.layout}",
              f"standard cells {mw(reported)} mW, register files {mw(groups['Macro'])} mW", "",
              "kind\tmW\tshare"]
     lines += [f"{kind}\t{mw(kind_total[kind])}\t{100 * kind_total[kind] / total:.1f}%" for kind in KINDS]
@@ -305,6 +484,9 @@ def main():
     lines += ["", "register file\tinternal mW\tswitching mW\tleakage mW"]
     lines += [f"{name}\t{mw(row['internal'])}\t{mw(row['switching'])}\t{mw(row['leakage'])}"
               for name, row in sorted(macros.items())]
+    lines += nets_report(top, rows, resolved, nets, activity, cycles, run_dir / "layout.def")
+    lines += registers_report(rows, resolved, rates, top)
+    lines += unannotated_report(top, nets, unannotated)
     report = "\n".join(lines) + "\n"
     (args.out / f"{args.name}.txt").write_text(report)
     print(report)

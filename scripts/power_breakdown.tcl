@@ -23,10 +23,26 @@ read_extracted_wires $out_dir/layout.spef {}
 read_saif -scope $::env(ACTIVITY_SCOPE) $::env(WINDOW_SAIF)
 report_activity_annotation > $out_dir/annotation.txt
 report_power -digits 6 > $out_dir/power.txt
+set scene [sta::cmd_scene]
+
+# NETS
+# The pin and wire capacitance of every signal net at TT, for the table of switched capacitance and the wire share
+# of each unit's switching power. The drivers that the extraction left without parasitics are listed by name.
+set out [open $out_dir/nets.tsv w]
+puts $out "net\tpin_cap_f\twire_cap_f"
+foreach net [get_nets *] {
+  if {[[sta::sta_to_db_net $net] getSigType] in {POWER GROUND}} continue
+  puts $out [format "%s\t%.6e\t%.6e" [get_full_name $net] [$net pin_capacitance $scene max] \
+    [$net wire_capacitance $scene max]]
+}
+close $out
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set out [open $out_dir/unannotated.txt w]
+puts $out $text
+close $out
 
 # INSTANCES
 # A cell whose output is on the clock network is part of the tree: buffers, inverters and the clock gates.
-set scene [sta::cmd_scene]
 set cells {}
 set registers {}
 foreach cell [get_cells *] {
