@@ -62,6 +62,36 @@ module cpr_anchor (
     .gated_clk (anchor_clk)
   );
 
+  // LANE LOADS
+  // Only QPSK lanes carry data through stages 1 to 5, and the other lanes hold zeros, so each lane's stage
+  // registers load only when their value can change. Stage 1 of a lane loads for a valid QPSK symbol and once
+  // more after it, to take its zeros back, which s1_live marks. Stage k of a lane loads at the edge after its
+  // stage k - 1 loaded: otherwise that stage still holds the value that stage k last loaded from, and stage k
+  // would load the same value again. Reset loads every stage. Each load flag is a register enable, which
+  // synthesis turns into clock gates that scan_en opens.
+  logic [LANES-1:0] s1_qpsk;
+  logic [LANES-1:0] s1_live;        // stage 1 of the lane holds a QPSK symbol
+  logic [LANES-1:0] s1_load;
+  logic [LANES-1:0] s2_load;
+  logic [LANES-1:0] s3_load;
+  logic [LANES-1:0] s4_load;
+  logic [LANES-1:0] s5_load;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++)
+      s1_qpsk[lane] = tag_row[186] & (tag_row[23*lane+20 +: 2] == 2'd0);
+  end
+
+  assign s1_load = s1_qpsk | s1_live | {LANES{rst}};
+
+  always_ff @(posedge anchor_clk) begin
+    s1_live <= s1_qpsk;
+    s2_load <= s1_load | {LANES{rst}};
+    s3_load <= s2_load | {LANES{rst}};
+    s4_load <= s3_load | {LANES{rst}};
+    s5_load <= s4_load | {LANES{rst}};
+  end
+
   // STAGE 1: SUM AND DIFFERENCE
   // Lanes other than valid QPSK lanes are zeroed here, which makes their fourth power 0.
   logic               s1_any;
@@ -80,16 +110,16 @@ module cpr_anchor (
 
   always_ff @(posedge anchor_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic              qpsk;
       logic signed [9:0] i_in;
       logic signed [9:0] q_in;
-      qpsk = tag_row[186] & (tag_row[23*lane+20 +: 2] == 2'd0);
-      i_in = qpsk ? tag_row[23*lane +: 10] : 10'd0;
-      q_in = qpsk ? tag_row[23*lane+10 +: 10] : 10'd0;
-      s1_i[lane]    <= i_in;
-      s1_q[lane]    <= q_in;
-      s1_sum[lane]  <= 11'(i_in) + 11'(q_in);
-      s1_diff[lane] <= 11'(i_in) - 11'(q_in);
+      i_in = s1_qpsk[lane] ? tag_row[23*lane +: 10] : 10'd0;
+      q_in = s1_qpsk[lane] ? tag_row[23*lane+10 +: 10] : 10'd0;
+      if (s1_load[lane]) begin
+        s1_i[lane]    <= i_in;
+        s1_q[lane]    <= q_in;
+        s1_sum[lane]  <= 11'(i_in) + 11'(q_in);
+        s1_diff[lane] <= 11'(i_in) - 11'(q_in);
+      end
     end
   end
 
@@ -111,10 +141,12 @@ module cpr_anchor (
 
   always_ff @(posedge anchor_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      s2_square_high[lane] <= 16'(s1_sum[lane]) * 16'($signed(s1_diff[lane][10:6]));
-      s2_square_low[lane]  <= 17'(s1_sum[lane]) * 17'({1'b0, s1_diff[lane][5:0]});
-      s2_cross_high[lane]  <= 15'(s1_i[lane]) * 15'($signed(s1_q[lane][9:5]));
-      s2_cross_low[lane]   <= 15'(s1_i[lane]) * 15'({1'b0, s1_q[lane][4:0]});
+      if (s2_load[lane]) begin
+        s2_square_high[lane] <= 16'(s1_sum[lane]) * 16'($signed(s1_diff[lane][10:6]));
+        s2_square_low[lane]  <= 17'(s1_sum[lane]) * 17'({1'b0, s1_diff[lane][5:0]});
+        s2_cross_high[lane]  <= 15'(s1_i[lane]) * 15'($signed(s1_q[lane][9:5]));
+        s2_cross_low[lane]   <= 15'(s1_i[lane]) * 15'({1'b0, s1_q[lane][4:0]});
+      end
     end
   end
 
@@ -143,10 +175,12 @@ module cpr_anchor (
       cross_term = (20'(s2_cross_high[lane]) <<< 5) + 20'(s2_cross_low[lane]);
       a          = 12'(square >>> 8);
       b          = 13'(cross_term >>> 7);
-      s3_a[lane]    <= a;
-      s3_b[lane]    <= b;
-      s3_sum[lane]  <= 13'(a) + 13'(b);
-      s3_diff[lane] <= 12'(a) - 12'(b);
+      if (s3_load[lane]) begin
+        s3_a[lane]    <= a;
+        s3_b[lane]    <= b;
+        s3_sum[lane]  <= 13'(a) + 13'(b);
+        s3_diff[lane] <= 12'(a) - 12'(b);
+      end
     end
   end
 
@@ -166,10 +200,12 @@ module cpr_anchor (
 
   always_ff @(posedge anchor_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      s4_square_high[lane] <= 18'(s3_sum[lane]) * 18'($signed(s3_diff[lane][11:6]));
-      s4_square_low[lane]  <= 18'(s3_sum[lane]) * 18'({1'b0, s3_diff[lane][5:0]});
-      s4_cross_high[lane]  <= 17'(s3_b[lane]) * 17'($signed(s3_a[lane][11:6]));
-      s4_cross_low[lane]   <= 18'(s3_b[lane]) * 18'({1'b0, s3_a[lane][5:0]});
+      if (s4_load[lane]) begin
+        s4_square_high[lane] <= 18'(s3_sum[lane]) * 18'($signed(s3_diff[lane][11:6]));
+        s4_square_low[lane]  <= 18'(s3_sum[lane]) * 18'({1'b0, s3_diff[lane][5:0]});
+        s4_cross_high[lane]  <= 17'(s3_b[lane]) * 17'($signed(s3_a[lane][11:6]));
+        s4_cross_low[lane]   <= 18'(s3_b[lane]) * 18'({1'b0, s3_a[lane][5:0]});
+      end
     end
   end
 
@@ -191,8 +227,10 @@ module cpr_anchor (
       logic signed [22:0] cross_term;
       square     = (24'(s4_square_high[lane]) <<< 6) + 24'(s4_square_low[lane]);
       cross_term = (23'(s4_cross_high[lane]) <<< 6) + 23'(s4_cross_low[lane]);
-      s5_p[lane] <= 14'(square >>> 9);
-      s5_r[lane] <= 13'(cross_term >>> 8);
+      if (s5_load[lane]) begin
+        s5_p[lane] <= 14'(square >>> 9);
+        s5_r[lane] <= 13'(cross_term >>> 8);
+      end
     end
   end
 
