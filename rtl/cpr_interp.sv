@@ -6,7 +6,7 @@ module cpr_interp (
   input  logic         activate,        // opens the gate for the restart edge
   input  logic         scan_en,
   input  logic         upstream_busy,   // a valid row is inside the anchor line
-  input  logic [191:0] held_row,        // anchor line output, row c
+  input  logic [191:0] held_row,        // anchor line output, row c three edges after its phase
   input  logic [11:0]  next_phase,      // U(c+1)
   input  logic [11:0]  phase,           // U(c)
   input  logic [1:0]   quadrant_tag,    // F(c)
@@ -20,7 +20,7 @@ module cpr_interp (
 
   logic       interp_clk;
   logic       gate_enable;
-  logic [5:0] valids;
+  logic [2:0] valids;
 
   // CLOCK GATE
   always_ff @(posedge clk) begin
@@ -35,23 +35,24 @@ module cpr_interp (
   );
 
   // VALID PIPE
+  // The anchor line holds each row three edges longer than the anchor takes, so a row reaches held_row as
+  // stages 1 to 3 end the lane phases of that row. Those stages read only the anchor, and the row enters at
+  // stage 4. Each bit of valids marks the row in one of stages 4 to 6.
   always_ff @(posedge interp_clk) begin
     if (rst | restart)
       valids <= '0;
     else
-      valids <= {valids[4:0], held_row[VALID]};
+      valids <= {valids[1:0], held_row[VALID]};
   end
 
   // STAGE 1: ANCHOR DIFFERENCES
   // The first anchor after reset or a restart is not interpolated from the reset value of U.
-  logic [191:0]       row_1;
   logic signed [11:0] minus_1;
   logic signed [11:0] plus_1;
   logic [11:0]        phase_1;
   logic [1:0]         tag_1;
 
   always_ff @(posedge interp_clk) begin
-    row_1   <= held_row;
     minus_1 <= previous_seen ? phase - previous_phase : 12'd0;
     plus_1  <= next_phase - phase;
     phase_1 <= phase;
@@ -60,7 +61,6 @@ module cpr_interp (
 
   // STAGE 2: WEIGHTED OFFSETS
   // Weights 2l - 7 are formed by shifts and adds: 3D = 2D + D, 5D = 4D + D, 7D = 8D - D.
-  logic [191:0]       row_2;
   logic [11:0]        phase_2;
   logic [1:0]         tag_2;
   logic signed [11:0] offset_2 [LANES];
@@ -82,14 +82,16 @@ module cpr_interp (
       endcase
       offset_2[lane] <= 12'((weighted + 16'sd8) >>> 4);
     end
-    row_2   <= row_1;
     phase_2 <= phase_1;
     tag_2   <= tag_1;
   end
 
   // STAGE 3: LANE PHASE
   logic [191:0] row_3;
+  logic [1:0]   tag_3;
   logic [9:0]   coarse_3 [LANES];
+
+  assign row_3 = {held_row[191:186], tag_3, held_row[183:0]};
 
   always_ff @(posedge interp_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -99,7 +101,7 @@ module cpr_interp (
       rounded         = lane_phase + 12'd2;
       coarse_3[lane] <= rounded[11:2];
     end
-    row_3 <= {row_2[191:186], tag_2, row_2[183:0]};
+    tag_3 <= tag_2;
   end
 
   // STAGE 4: COEFFICIENTS
@@ -210,7 +212,7 @@ module cpr_interp (
     if (rst | restart)
       coarse_valid <= 1'b0;
     else
-      coarse_valid <= valids[4];
+      coarse_valid <= valids[1];
   end
 
   assign coarse_row = {coarse_flags, coarse_valid, coarse_tag, coarse_lanes};
