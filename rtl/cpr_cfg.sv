@@ -312,6 +312,6 @@ module cpr_cfg (
   assign window_k       = active_set[16:12];
   assign slip_depth     = active_set[23:17];
   assign anchor_depth   = {2'b00, active_set[11:6]} + 8'd19;
-  assign search_depth   = {6'd0, active_set[16:15]} + 8'(active_set[14:12] != 3'd0) + 8'd12;
+  assign search_depth   = {6'd0, active_set[16:15]} + 8'(active_set[14:12] != 3'd0) + 8'd13;
 
 endmodule

@@ -94,10 +94,9 @@ module cpr_derot #(
   logic input_valid;
   logic product_valid;
   logic rounded_valid;
-  logic output_valid;
 
   always_ff @(posedge clk) begin
-    gate_enable <= rst || restart || held_row[VALID] || input_valid || product_valid || rounded_valid;
+    gate_enable <= rst || restart || held_row[VALID] || input_valid || product_valid;
   end
 
   cpr_clock_gate u_clock_gate (
@@ -109,7 +108,9 @@ module cpr_derot #(
 
   // INPUT REGISTER
   // The unit gate opens one edge after a valid row arrives, so the row and choice flops have a gate of their
-  // own, enabled by the row's valid bit, and load valid rows only.
+  // own, enabled by the row's valid bit, and load valid rows only. The search line holds each row, and the
+  // search each choice, one edge longer than the derotator's own stages would need, so the rounded row is the
+  // unit's output without a register of its own.
   logic         input_clk;
   logic [191:0] input_row;
   logic [31:0]  input_choice;
@@ -222,21 +223,6 @@ module cpr_derot #(
     end
   end
 
-  // OUTPUT REGISTER
-  logic [191:0] output_row;
-
-  always_ff @(posedge gated_clk) begin
-    if (rst || restart) begin
-      output_valid <= 1'b0;
-    end else begin
-      output_valid <= rounded_valid;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    output_row <= rounded_row;
-  end
-
-  assign derot_row = {output_row[191:VALID+1], output_valid, output_row[VALID-1:0]};
+  assign derot_row = {rounded_row[191:VALID+1], rounded_valid, rounded_row[VALID-1:0]};
 
 endmodule

@@ -14,7 +14,7 @@ module cpr_search #(
   localparam int GROUPS = (TEST_PHASES + 1) / 2;            // offsets of equal magnitude share products
   localparam int LEVELS = $clog2(TEST_PHASES);
   localparam int MIN_STAGES = (LEVELS + 1) / 2 + ((LEVELS % 2 == 0) ? 1 : 0);
-  localparam int PAD_STAGES = 6 - MIN_STAGES;                  // twelve stages from coarse_row to choice
+  localparam int PAD_STAGES = 7 - MIN_STAGES;                  // thirteen stages from coarse_row to choice
   localparam int IDLE_SPAN = 24;                               // a row has left the history and the delay
   localparam int FLUSH_SPAN = 15;                              // rows in flight have left the history
 
