@@ -91,6 +91,7 @@ module cpr #(
     .clk            (clk_core),
     .rst            (rst),
     .rst_early      (rst_early),
+    .scan_en        (scan_en),
     .cfg_in_valid   (cfg_in_valid),
     .cfg_in_data    (cfg_in_data),
     .cfg_in_ready   (cfg_in_ready),

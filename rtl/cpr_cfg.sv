@@ -3,6 +3,7 @@ module cpr_cfg (
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_early,        // synchronizer output, one edge ahead of rst
+  input  logic         scan_en,
 
   // CONFIGURATION CHANNEL
   input  logic         cfg_in_valid,
@@ -254,11 +255,21 @@ module cpr_cfg (
   end
 
   // SHADOW WRITES
+  // The shadow set loads only at reset and at a local write, so it has a clock gate of its own. Its fields are
+  // narrower than the 8 bits that synthesis gates, and without it all 184 flops took every edge.
   logic [30:0] data;
+  logic        shadow_clk;
 
   assign data = word[30:0];
 
-  always_ff @(posedge clk) begin
+  cpr_clock_gate u_shadow_gate (
+    .clk       (clk),
+    .enable    (rst | (in_pop & do_write)),
+    .scan_en   (scan_en),
+    .gated_clk (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
     if (rst) begin
       shadow_set <= default_set();
     end else if (in_pop && do_write) begin
