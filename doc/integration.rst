@@ -371,8 +371,8 @@ the anchor and search lines:
 ===========  ========================  =======  ===============  ===================
 line         macros                    entries  depth            at most
 ===========  ========================  =======  ===============  ===================
-anchor line  3 x fakeregfile_128x64    128      M + 16           47
-search line  3 x fakeregfile_64x64     64       ceil(K/8) + 12   16
+anchor line  3 x fakeregfile_128x64    128      M + 19           50
+search line  3 x fakeregfile_64x64     64       ceil(K/8) + 13   17
 slip line    3 x fakeregfile_64x64     64       D_p              64
 ===========  ========================  =======  ===============  ===================
 
@@ -380,7 +380,10 @@ M is limited to 31 because the anchor window's row sums are held in a 63-entry b
 120 cells a row. The trial synthesis at M up to 63 came to 100,000 cells against the working ceiling of 110,000, and
 a window of 63 rows already holds 504 symbols, more QPSK anchors than the phase noise lets one average usefully. K is
 a 5-bit field, so the search window spans at most 63 symbols and its sums fit 14 bits exactly. An apply with M
-above 31 is rejected, so 81 entries of the anchor line and 48 of the search line stay unused.
+above 31 is rejected, so 78 entries of the anchor line and 47 of the search line stay unused. Release 1.3 holds
+each row three words longer in the anchor line and one longer in the search line than releases 1.0 to 1.2.1
+(47 and 16 words at most), since the interpolator and the derotator no longer carry the rows through registers of
+their own; the latency is unchanged.
 
 Estimates and limits
 --------------------

@@ -196,7 +196,7 @@ symbol q of that slot and the row's tag F:
 - s = (e - F) mod 4, the slip in the frame of the unwrap
 
 The decision of pilot row c' sets the F register to (-s) mod 4 as an absolute value. Rows c >= c' + D_s + 16 carry
-the new F (until the next decision takes over), where D_s is the search line depth below.
+the new F (until the next decision takes over), where D_s = ceil(K / 8) + 12 is the search distance below.
 
 Each row waits in the slip line for D_p rows. When it leaves, it is rotated by j^((s_row + F(row)) mod 4), where
 j^1 takes (I, Q) to (-Q, I), j^2 to (-I, -Q) and j^3 to (Q, -I), and a negation of -512 gives 511. s_row is chosen
@@ -223,11 +223,17 @@ then stay 0.
 Line depths and latency
 -----------------------
 
-Each side path meets its words exactly at the read side of a line. M, K and D_p are configured, and the depths of
-the other two lines follow:
+Each side path meets its words exactly at the read side of a line. M, K and D_p are configured, and the other
+distances follow: a row meets its anchor D_a = M + 16 rows after it is tagged, and its search choices
+D_s = ceil(K / 8) + 12 rows after it leaves the coarse rotation. Each of the first two lines holds its rows a few
+edges longer than that distance, because the stages after it take the rows later:
 
-- anchor line, D_a = M + 16, at most 47 of the macro's 128 entries
-- search line, D_s = ceil(K / 8) + 12, at most 16 of 64
+- anchor line, D_a + 3 = M + 19 words, at most 50 of the macro's 128 entries. The interpolator's first three stages
+  compute the lane phases of a row from the anchor alone, and the row joins them at the fourth stage, straight
+  from the line's output register.
+- search line, D_s + 1 = ceil(K / 8) + 13 words, at most 17 of 64. The derotator's rounded row is its output,
+  without an output register of its own, so the row reaches the derotator one edge later, and the search delays
+  its choices by the same edge.
 - slip line, D_p from 8 to 64
 
 A row sampled on the eq_* pins at rising edge t appears on the dm_* pins after rising edge t + L, with
@@ -245,17 +251,20 @@ The sampling edge itself loads the input register and adds no cycle.
 segment                                     cycles
 ==========================================  ======
 slot tags                                   1
-anchor line (beyond M)                      16
-interpolator and coarse rotation            6
-search line (beyond ceil(K/8))              12
-derotator                                   4
+anchor line (beyond M)                      19
+interpolator and coarse rotation            3
+search line (beyond ceil(K/8))              13
+derotator                                   3
 quadrant rotation and output register       2
 ==========================================  ======
+
+Releases 1.0 to 1.2.1 split the same 41 cycles as 16, 6, 12 and 4 for the four middle segments, with the rows
+carried through the interpolator's first three stages and through the derotator's output register.
 
 M is limited to 31, which keeps the window's row sums in a 63-entry buffer of flip-flops. That buffer costs about
 120 cells a row, and the trial synthesis at M up to 63 came to 100,000 cells against a working ceiling of 110,000
 (see the runs). A window of 63 rows holds 504 symbols, far more QPSK anchors than the phase noise at 90 GBd lets
-one average usefully, and the anchor line then uses at most 47 of its 128 entries.
+one average usefully, and the anchor line then uses at most 50 of its 128 entries.
 
 The register files are deeper than the lines need, and chip integration can count on the spare depth. The write
 address of each line steps through every entry, but only the last D words are ever read back:
@@ -263,9 +272,10 @@ address of each line steps through every entry, but only the last D words are ev
 =============  ========  ==============  =====================================================
 line           entries   words in use    reason
 =============  ========  ==============  =====================================================
-anchor line    128       at most 47      D_a = M + 16, and M is at most 31 (above)
-search line    64        at most 16      D_s = ceil(K / 8) + 12, and K is at most 31, so that a
-                                         window of 2K+1 distances sums exactly in 14 bits
+anchor line    128       at most 50      D_a + 3 = M + 19, and M is at most 31 (above)
+search line    64        at most 17      D_s + 1 = ceil(K / 8) + 13, and K is at most 31, so
+                                         that a window of 2K+1 distances sums exactly in 14
+                                         bits
 slip line      64        up to 64        D_p is at most 64
 =============  ========  ==============  =====================================================
 
@@ -331,9 +341,17 @@ Below the unit gates, registers that hold their value in most cycles are gated t
 - Each lane of the search array has a gate for its symbol registers, which opens only for a valid 16QAM or 64QAM
   symbol, and a gate below the unit gate for its error registers, enabled by the registered flag of that symbol. A
   QPSK lane adds zero to every window sum, so its symbol and errors are never read while they hold.
-- Synthesis turns every register enable that 8 to 48 bits share into a clock gate (the anchor's window buffer, the
-  slip corrector's decision queue, the configuration sets and words, the slot sequencer's tag row and a few
-  counters). Such a register loads exactly when its enable is true, as in the RTL.
+- In the anchor's stages 1 to 5, which form the fourth powers, each lane's registers of each stage load only
+  when their value can change. Only valid QPSK lanes carry data there, and the other lanes hold zeros. Stage 1 of
+  a lane loads for a valid QPSK symbol and at the edge after one, to take its zeros back. Stage k loads at the edge
+  after stage k - 1 of the same lane loaded, since otherwise its input is the value that it last loaded from.
+  Every stage loads while reset is high. The load flags are registered per lane and stage (s1_live and s2_load
+  to s5_load), and the loaded values are those of the ungated pipeline at every edge after reset.
+- The configuration decoder's shadow set has a gate of its own, open at reset and at the edge that takes a local
+  write. Its fields are narrower than the 8 bits from which synthesis gates an enable.
+- Synthesis turns every register enable that 8 to 48 bits share into a clock gate (the anchor's window buffer and
+  its lane stages, the slip corrector's decision queue, the pending and active configuration sets and the words, the
+  slot sequencer's tag row and a few counters). Such a register loads exactly when its enable is true, as in the RTL.
 
 Every gate, unit-level or not, takes scan_en on its test pin, so shift mode opens them all. The scan stage of the
 flow connects the test pins of the gates that synthesis adds.
