@@ -120,10 +120,21 @@ extracted from the layout:
 - by unit, with each unit's registers and their mean output toggles per cycle
 - across the search array, by lane and by test phase
 - for each register file
+- the twenty nets of highest switched capacitance (each net's pin and wire capacitance at TT times its toggles per
+  cycle), and the twenty highest among the nets that no cell of the clock tree drives, each with its unit, driver,
+  driver cell, fanout and routed length (from the layout's wire segments)
+- by unit, the switched capacitance of the nets that the unit drives and the share of it in the wires
+- the forty register arrays of highest power (a register's name with its indices blank), with clock pin and data
+  power and mean toggles
+- every driver that the extraction left without parasitics, with its cell, its net, the net's loads and its wire
+  capacitance
 
 A cell counts to the unit in its name, or else to the units of the cells that it drives, and to ``shared`` where
 those are several. For a case that prints no load window, ``--load-rows FIRST END LATENCY`` gives it in input rows.
-The report goes to ``build/checks/power_breakdown.txt``, or another name given with ``--name``.
+``--window START END`` takes another window in ns, and ``--whole`` the whole run from time 0 to the edge after its
+last cycle, which is sign-off's window for its power check. The report goes to ``build/checks/power_breakdown.txt``,
+or another name given with ``--name``. The script stops with an error where the timer's tables of nets or of
+unannotated drivers are missing or unparsed, or where more than 1% of the driven nets have no capacitance.
 
 The extraction is read back as in the idle power check. Until release 1.2.1 both scripts took the extractor's
 result without the SPEF, which leaves every net without wire parasitics, so their earlier figures lack the power

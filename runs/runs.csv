@@ -24,3 +24,10 @@ outline_skew,2026-12-25,eada0e4,GDS and ECO; sign-off clocks slack; power,4.85,0
 release_1_2,2026-12-25,d8b967b,GDS and ECO; whole sign-off cpr and cpr_eco (OPEN: rtl); views,4.85,0,10.54,,0,15836,92152
 folded_names,2026-12-25,42956c3,GDS and ECO; sign-off rtl (placed and routed) slack electrical frozen; power with wires,3.43,0,11.04,2,0,15820,
 release_1_2_1,2026-12-25,df93b0d,GDS and ECO; whole sign-off cpr and cpr_eco (PASS); views,3.43,0,11.04,2,0,15820,91734
+wires_1_2_1,2026-12-25,2a4f254,GDS and ECO; power with wires,3.43,0,11.04,,0,15820,91734
+anchor_lanes,2026-12-25,f8ae79c,GDS; power with wires,3.85,0,10.02,,0,15824,91544
+interp_rows,2026-12-25,a79d9a7,GDS; power with wires,6.68,0,11.22,,0,15631,90453
+derot_rows,2026-12-25,d0b181e with the derotator's input rows out (not kept),routed; flow's final check failed setup,-0.25,-0.25,11.07,,0,15456,
+derot_output,2026-12-25,d174c88 with the flow of d0b181e,GDS; power with wires,9.18,0,10.35,,0,15640,90990
+shadow_gate,2026-12-25,d0b181e,GDS and ECO; sign-off rtl; power with wires,9.07,0,11.15,,0,15643,90702
+cluster_32,2026-12-25,d0b181e with tree clusters of 32 (not kept),GDS; power with wires,10.53,0,10.66,,0,15657,90845
