@@ -186,7 +186,11 @@ After the floorplan every flip-flop is swapped for the ASAP7 scan flop of the sa
 the first global placement the flops are stitched by location into 16 chains, which differ by at most one flop.
 The two flops of the reset synchronizer stay together in one chain, and no chain ends on the synchronizer's first
 stage. The ASAP7 scan flop has only an inverted output, so every chain inverts at each stage. Every clock gate takes
-scan_en on its test pin, so shift mode opens them all. scan_en is buffered as a tree by repair.
+scan_en on its test pin, so shift mode opens them all. scan_en is buffered as a tree by repair. From release 1.3
+the repair times scan_en as an input with no delay, as the flow's final check of the shift mode does, with the scan
+flops' SE pins taken out of hold (both modes of sign-off hold them by case analysis). Hold repair then covers the
+test pins of the gates deep in a unit's tree, such as the anchor's lane gates below its unit gate, whose clock
+arrives up to 135 ps after the root; without it a trial missed the shift check's hold at FF by 30.6 ps there.
 
 Vt
 --
@@ -288,5 +292,32 @@ release 1.0) and the qam64 case 57.15 mW against 69.75 mW. The records of the br
 the power recovery in ``runs/`` give the tables and the runs. The gates are described in the specification's
 gating section, and each takes scan_en on its test pin.
 
-The interpolator (10.7 mW) and the derotator (4.6 mW) load every register on every valid row and were not changed.
+These figures were taken without the wires' parasitics (record "Power with extracted wires"): with them release
+1.2.1 draws 59.98 mW on the workload and 62.92 mW on qam64.
+
+Release 1.3 takes the full load under the limits, measured with wires. Record "Power with wires on release 1.2.1,
+by unit, kind, register array and net" gives the table of rows P1 to P6 that the changes answer, and record "Power
+recovery of release 1.3, with wires" the trials. Each saving below is read from consecutive trials on the routed
+layout before the Vt recovery, workload, with wires:
+
+======================================================  ====  ===================================  =========
+change                                                  row   where                                saved
+======================================================  ====  ===================================  =========
+each lane's stage 1 to 5 registers load only when       P1    anchor, 1,805 flops behind 64 gates  3.39 mW
+their value can change
+the lane phases come from the anchor alone, and the     P2    interpolator, 569 flops              2.26 mW
+row joins at the fourth stage from the anchor line
+the rounded row is the derotator's output, the row      P3    derotator, 191 flops for 32 in the   0.14 mW in
+waits one edge more in the search line                        search                               the unit
+a clock gate of its own for the shadow set              P6    configuration decoder, 184 flops     0.31 mW in
+                                                                                                   the unit
+======================================================  ====  ===================================  =========
+
+The anchor line holds each row three words longer and the search line one word longer, so the latency stays 41
+cycles beyond the configured parts (the specification, "Line depths and latency"). The trial with all four changes
+draws 53.84 mW on the workload and 57.50 mW on qam64 after the Vt recovery. The derotator's input registers stay:
+without them the search line's output register, which has the register files' later clock, fed the product logic
+directly, and the flow missed setup by 0.25 ps. Larger clusters of the clock tree's leaf buffers (32 sinks instead
+of 24) saved 0.07 mW and were not kept. The buffers on scan paths between chain neighbours under different gates
+(P4, 0.64 mW) were not changed.
 
