@@ -31,3 +31,4 @@ derot_rows,2026-12-25,d0b181e with the derotator's input rows out (not kept),rou
 derot_output,2026-12-25,d174c88 with the flow of d0b181e,GDS; power with wires,9.18,0,10.35,,0,15640,90990
 shadow_gate,2026-12-25,d0b181e,GDS and ECO; sign-off rtl; power with wires,9.07,0,11.15,,0,15643,90702
 cluster_32,2026-12-25,d0b181e with tree clusters of 32 (not kept),GDS; power with wires,10.53,0,10.66,,0,15657,90845
+release_1_3,2026-12-25,6634c38,GDS and ECO; whole sign-off cpr and cpr_eco (PASS); views; CI alone,9.07,0,11.15,,0,15643,90702
