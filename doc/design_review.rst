@@ -299,3 +299,47 @@ Release 1.2 was reviewed after its sign-off. This finding was answered in releas
        same fault.
      - record of the clock arrivals (19.2 ps against sign-off's 19.2 ps on the release 1.2 layout), release 1.2.1
        record
+
+Review of release 1.2.1
+-----------------------
+
+Release 1.2.1 was reviewed after its sign-off. These findings were answered in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Y1
+     - The block missed its own full-load power limits once the wires were counted: 59.98 mW on the workload and
+       62.92 mW on qam64 against 55.0 and 57.7 mW.
+     - high
+     - The breakdown now gives the switched capacitance of every net, the wire share of each unit and the register
+       arrays, and four RTL changes answer its rows: the anchor's lane stages load only when their value can
+       change, the interpolator's first three stages and the derotator's output no longer carry the row, and the
+       shadow set has a clock gate. 53.84 and 57.50 mW on the release 1.3 database.
+     - records "Power with wires on release 1.2.1" and "Power recovery of release 1.3, with wires", release 1.3
+       record
+   * - Y2
+     - The project's power figures went without wires for three releases while sign-off's power check had them,
+       and nothing had set the two side by side.
+     - medium
+     - The breakdown takes sign-off's window (``--whole``), and its standard-cell power over the whole workload run
+       is set beside the sum of sign-off's ``power/instances.tsv`` on each release's ECO database.
+     - record "Power with wires on release 1.2.1" (38.46 against 38.62 mW), release 1.3 record
+   * - Y3
+     - After the read-back 91 drivers still had no parasitics, and nobody had named them.
+     - low
+     - The breakdown lists each such driver with its cell, net, loads and wire capacitance. On release 1.2.1 they
+       are 86 full-adder outputs that synthesis left unused and 5 read data pins of register files that no logic
+       reads; none has a load, so none has a wire to extract.
+     - record "Power with wires on release 1.2.1"; release 1.3 record (98, of the same two kinds)
+   * - Y4
+     - CI had not been timed alone since release 1.2.
+     - low
+     - ``.ci/run`` was timed alone on a clean clone of the release 1.3 commit with an empty home folder.
+     - release 1.3 record (passed in 1,115 s on a clean clone of commit 6634c38 with nothing else running)

@@ -7,12 +7,21 @@ inside and its supplies on M9 straps. Symbols enter on the west edge and leave o
 channel enters and leaves on the north edge, so slices can be chained north to north. What the ports do is in the
 interface notes (Rousay-CPR interface), and the arithmetic in the specification (Rousay-CPR specification).
 
-This is release 1.2.1. For integration it changes only the names of 2,992 flops in the netlist and the views:
-the flops of the search array's two-dimensional register arrays are named by their bit in the folded word
-(``u_search.prefix[4][46]$_DFF_P_`` for ``u_search.prefix[4][0][10]$_DFF_P_``), as the implementation notes'
-Register names give the rule. A chip-level script or formal check that names these flops must use the new names.
-The names moved placement, so the clock arrivals and the timing models' figures are those of the release 1.2.1
-build, while ports, pins, outline, supply and budgets are release 1.2's.
+This is release 1.3, a power recovery of release 1.2.1 with the same function, latency, ports, pin order, outline,
+supply and timing budgets. The standard cells draw 53.84 mW at full load on the workload and 57.50 mW on qam64 at
+TT with wires, against 59.98 and 62.92 mW in release 1.2.1 (Power). For integration it changes:
+
+- the netlist inside: 690 fewer flops, new clock gates in the anchor and the configuration decoder, and new flop
+  names where the RTL added registers (``u_anchor.s1_live``, ``u_anchor.s2_load`` to ``s5_load``,
+  ``u_interp.tag_3``); a chip-level script or formal check that names flops of the interpolator's rows 1 to 3 or
+  of the derotator's output register must drop them
+- the depth that the anchor and search lines use in their register files, three words and one word more (Register
+  files)
+- the clock arrivals and the timing models' figures, from the new placement (Clock, Interface timing)
+
+Release 1.2.1 changed only the names of 2,992 flops in the netlist and the views: the flops of the search array's
+two-dimensional register arrays are named by their bit in the folded word (``u_search.prefix[4][46]$_DFF_P_`` for
+``u_search.prefix[4][0][10]$_DFF_P_``), as the implementation notes' Register names give the rule.
 
 Release 1.2 was an area recovery of release 1.1 with the same function, latency, ports, pin order and
 timing budgets. For integration it changed:
@@ -25,9 +34,9 @@ timing budgets. For integration it changed:
 - the register check of sign-off, which is open with a 'tool:' reason, the equivalence proof standing in (the
   README gives the item)
 
-The view figures in these notes come from the release 1.2.1 run (commit df93b0d): ``make views``, ``make
+The view figures in these notes come from the release 1.3 run (commit 6634c38): ``make views``, ``make
 views-compare`` and ``make views-figures`` wrote the views and their figures from its Vt-recovered database, in the
-checkout of the run (Release 1.2.1 run).
+checkout of the run (Release 1.3 run).
 
 Views
 -----
@@ -36,8 +45,8 @@ Views
 ``build/eco/10_eco``) and the GDS beside it, and then reads them back in fresh timing sessions (Project checks,
 Views read-back). In run ``power_lanes``, writing and reading back every view took 144 s, the model comparison
 3.0 minutes and the figures 106 s, while another build shared the machine. Run ``outline_skew`` took about
-as long, in the release 1.2 run the three targets took 5.9 minutes together, and in the release 1.2.1 run 9.4
-minutes, while a CI run shared the machine. Each router session ran on 4 threads
+as long, in the release 1.2 run the three targets took 5.9 minutes together, in the release 1.2.1 run 9.4
+minutes, while a CI run shared the machine, and in the release 1.3 run 5.2 minutes. Each router session ran on 4 threads
 and each of the four read-back sessions on one.
 
 =====================  =========================================================================================
@@ -91,41 +100,41 @@ is the model less the block. Times are in ps.
 ================  =====  ======  ==========  =====  =====  ==========  =========  ==========
 port              mode   corner  arc         model  block  difference  underated  difference
 ================  =====  ======  ==========  =====  =====  ==========  =========  ==========
-eq_valid          func   SS      setup       10.6   10.6   +0.0        0.7        +9.9
-eq_valid          func   SS      hold        150.7  150.7  +0.0        135.2      +15.4
-eq_valid          func   FF      setup       4.5    4.5    +0.0        -1.7       +6.2
-eq_valid          func   FF      hold        91.8   91.8   +0.0        82.6       +9.2
-dm_class[8]       func   SS      output max  466.6  489.8  -23.2       466.5      +0.1
-dm_class[8]       func   SS      output min  441.4  419.4  +22.0       441.4      -0.1
-dm_class[8]       func   FF      output max  245.0  257.1  -12.1       244.8      +0.1
-dm_class[8]       func   FF      output min  235.9  224.1  +11.8       235.8      +0.0
-cfg_in_valid      func   SS      setup       -1.2   -1.3   +0.0        -19.8      +18.6
-cfg_in_valid      func   SS      hold        152.7  152.7  +0.0        137.4      +15.3
-cfg_in_valid      func   FF      setup       -3.5   -3.5   +0.0        -14.7      +11.2
-cfg_in_valid      func   FF      hold        94.0   94.0   +0.0        84.9       +9.0
-cfg_out_data[23]  func   SS      output max  389.5  408.6  -19.2       389.2      +0.3
-cfg_out_data[23]  func   SS      output min  367.3  349.1  +18.2       367.5      -0.2
-cfg_out_data[23]  func   FF      output max  211.4  221.7  -10.3       211.1      +0.3
-cfg_out_data[23]  func   FF      output min  202.4  192.3  +10.1       202.4      -0.1
-scan_in[14]       shift  SS      setup       24.8   24.9   -0.1        5.1        +19.7
-scan_in[14]       shift  SS      hold        85.2   85.0   +0.1        65.3       +19.9
-scan_in[14]       shift  FF      setup       -20.5  -20.5  +0.0        -31.4      +10.8
-scan_in[14]       shift  FF      hold        70.6   70.7   +0.0        59.7       +11.0
-scan_out[0]       shift  SS      output max  518.7  544.5  -25.7       518.6      +0.2
-scan_out[0]       shift  SS      output min  496.1  471.7  +24.5       496.5      -0.4
-scan_out[0]       shift  FF      output max  274.6  288.0  -13.4       274.3      +0.3
-scan_out[0]       shift  FF      output min  263.5  250.4  +13.1       263.5      +0.0
+eq_valid          func   SS      setup       5.5    5.4    +0.0        -3.7       +9.1
+eq_valid          func   SS      hold        148.7  148.7  +0.0        133.4      +15.3
+eq_valid          func   FF      setup       -2.1   -2.1   +0.0        -7.9       +5.8
+eq_valid          func   FF      hold        92.7   92.7   +0.0        83.6       +9.0
+dm_class[8]       func   SS      output max  451.8  474.4  -22.6       451.8      +0.0
+dm_class[8]       func   SS      output min  418.5  397.8  +20.7       418.8      -0.2
+dm_class[8]       func   FF      output max  239.2  251.0  -11.9       239.1      +0.1
+dm_class[8]       func   FF      output min  229.7  218.3  +11.4       229.8      +0.0
+cfg_in_valid      func   SS      setup       8.5    8.5    +0.0        -11.4      +19.8
+cfg_in_valid      func   SS      hold        166.4  166.4  +0.0        151.1      +15.3
+cfg_in_valid      func   FF      setup       -3.3   -3.3   +0.0        -14.9      +11.6
+cfg_in_valid      func   FF      hold        102.9  102.9  +0.0        93.9       +8.9
+cfg_out_data[29]  func   SS      output max  394.2  413.6  -19.5       393.9      +0.2
+cfg_out_data[29]  func   SS      output min  370.0  351.7  +18.3       370.3      -0.3
+cfg_out_data[29]  func   FF      output max  213.2  223.6  -10.4       212.9      +0.3
+cfg_out_data[29]  func   FF      output min  204.0  193.9  +10.1       204.1      -0.1
+scan_in[15]       shift  SS      setup       -7.2   -7.2   +0.0        -25.5      +18.3
+scan_in[15]       shift  SS      hold        111.4  111.4  -0.1        93.1       +18.3
+scan_in[15]       shift  FF      setup       -29.0  -29.1  +0.1        -39.4      +10.4
+scan_in[15]       shift  FF      hold        76.1   76.1   -0.1        65.6       +10.5
+scan_out[15]      shift  SS      output max  529.2  554.9  -25.7       528.5      +0.7
+scan_out[15]      shift  SS      output min  497.4  472.9  +24.5       497.8      -0.4
+scan_out[15]      shift  FF      output max  272.2  285.5  -13.3       271.9      +0.3
+scan_out[15]      shift  FF      output min  261.0  248.1  +12.9       261.2      -0.2
 ================  =====  ======  ==========  =====  =====  ==========  =========  ==========
 
-The table is the one that ``make views-compare`` wrote to ``build/views/compare.txt`` in the release 1.2.1 run.
-Each group's port is chosen anew for each set of views, so some differ from release 1.2's (dm_class[8] for
-dm_class[6], cfg_out_data[23] for cfg_out_data[31]).
+The table is the one that ``make views-compare`` wrote to ``build/views/compare.txt`` in the release 1.3 run.
+Each group's port is chosen anew for each set of views, so some differ from release 1.2.1's (cfg_out_data[29] for
+cfg_out_data[23], scan_in[15] for scan_in[14], scan_out[15] for scan_out[0]).
 
 - The models' setup and hold include the block's derates and match the derated block within 0.1 ps at every port
   and corner. In the release 1.0 views the hold of cfg_in_valid was the exception, 6.2 ps (SS) and 2.9 ps (FF)
-  above the block's own worst path. In the 1.1, 1.2 and 1.2.1 views it differs by 0.1 ps at most. We have not traced the
+  above the block's own worst path. In the 1.1, 1.2, 1.2.1 and 1.3 views it differs by 0.1 ps at most. We have not traced the
   cause of the old difference.
-- The models' clock-to-output carries no derate and matches the underated block within 0.4 ps. The 10 to 26 ps
+- The models' clock-to-output carries no derate and matches the underated block within 0.7 ps. The 10 to 26 ps
   between the model and the derated block is that derate, which the top adds.
 - The models are written in func mode, with scan_en held at 0, yet the scan ports' arcs match the shift-mode timing
   of the block.
@@ -174,48 +183,49 @@ Clock
 
 clk_core has one tree, which starts at the pin. The port registers are the flops on a timed path from or to a
 port of the group. The table gives their clock arrival from a timing session on the views, with the SDC's driver
-on clk_core, and the largest distance of any of them from the mean arrival of all 14,869 flops. The project's
+on clk_core, and the largest distance of any of them from the mean arrival of all 14,179 flops. The project's
 layout measures hold that distance within 30 ps at every corner (Project checks, Layout measures). Times are in
 ps.
 
 ======  =========  ======  =====  =====  ====================
 corner  registers  flops   min    max    largest off the mean
 ======  =========  ======  =====  =====  ====================
-SS      all flops  14,869  233.1  266.2  mean 248.8
-SS      eq_in      162     237.7  245.9  11.1
-SS      cfg_in     71      241.6  254.2  7.2
-SS      dm_out     186     240.3  254.4  8.4
-SS      cfg_out    34      241.6  250.0  7.2
-FF      all flops  14,869  130.8  153.6  mean 142.3
-FF      eq_in      162     135.4  140.5  6.8
-FF      cfg_in     71      137.6  146.2  4.7
-FF      dm_out     186     137.2  145.8  5.0
-FF      cfg_out    34      137.6  143.9  4.7
+SS      all flops  14,179  242.2  267.9  mean 256.3
+SS      eq_in      162     244.5  256.9  11.8
+SS      cfg_in     71      249.0  261.0  7.2
+SS      dm_out     186     247.9  255.7  8.4
+SS      cfg_out    34      249.7  259.4  6.6
+FF      all flops  14,179  133.2  156.8  mean 146.1
+FF      eq_in      162     138.5  146.2  7.6
+FF      cfg_in     71      141.0  149.0  5.1
+FF      dm_out     186     139.8  146.1  6.3
+FF      cfg_out    34      141.7  147.6  4.4
 ======  =========  ======  =====  =====  ====================
 
-These are the figures of ``make views-figures`` in the release 1.2.1 run. Sign-off's clock check counts the
-registers at the scan ports as well, 478 port registers in all, and holds them within 5% of the period (35.45 ps)
-in func mode. Its figures for releases 1.2.1 and 1.2 come from the release runs' sign-off of the frozen layout (the
-Vt-recovered layout of 1.2.1 read 13.25 ps at SS), and those for release 1.1 from its whole sign-off run. Times
-are in ps.
+These are the figures of ``make views-figures`` in the release 1.3 run. Sign-off's clock check counts the
+registers at the scan ports as well, 477 port registers in all, and holds them within 5% of the period (35.45 ps)
+in func mode. Its figures for releases 1.3, 1.2.1 and 1.2 come from the release runs' sign-off of the frozen layout
+(the Vt-recovered layout of 1.3 read 11.31 ps at SS, and that of 1.2.1 13.25 ps), and those for release 1.1 from
+its whole sign-off run. Times are in ps.
 
-======  ===================  ==========  ======================  ====================  ====================
-corner  1.2.1 worst arrival  1.2.1 mean  1.2.1 largest off mean  1.2 largest off mean  1.1 largest off mean
-======  ===================  ==========  ======================  ====================  ====================
-SS      263.1                249.9       13.2                    19.2                  33.5
-TT      192.9                181.1       11.8                    17.5                  20.9
-FF      153.8                143.1       10.7                    16.9                  13.6
-======  ===================  ==========  ======================  ====================  ====================
+======  =================  ========  ====================  ======================  ====================  ====================
+corner  1.3 worst arrival  1.3 mean  1.3 largest off mean  1.2.1 largest off mean  1.2 largest off mean  1.1 largest off mean
+======  =================  ========  ====================  ======================  ====================  ====================
+SS      246.4              257.8     11.3                  13.2                    19.2                  33.5
+TT      178.6              186.8     8.2                   11.8                    17.5                  20.9
+FF      139.7              147.3     7.5                   10.7                    16.9                  13.6
+======  =================  ========  ====================  ======================  ====================  ====================
 
-At every corner the worst port register of release 1.2.1 is ``u_search_line.held_row[4]``, a search line read
-register at a scan chain end, and in release 1.2 it was ``u_search_line.held_row[1]``. In release 1.1 it was ``u_anchor_line.held_row[128]``, the last flop of scan chain
+The worst port register of release 1.3 is ``in_valid``, the input register of eq_valid, 11.3 ps before the mean at
+SS and 8.2 ps at TT, and ``in_data[65]`` at FF. In release 1.2.1 it was ``u_search_line.held_row[4]``, a search
+line read register at a scan chain end, and in release 1.2 ``u_search_line.held_row[1]``. In release 1.1 it was ``u_anchor_line.held_row[128]``, the last flop of scan chain
 3, which the anchor line's slow gate had put 33.5 ps after the mean (the implementation notes' Clock tree).
-Sign-off's clock skew over all flops fell from 48.5 ps (release 1.1) to 32.6 ps (release 1.2) and 30.9 ps
-(release 1.2.1) at SS.
+Sign-off's clock skew over all flops fell from 48.5 ps (release 1.1) to 32.6 ps (release 1.2), 30.9 ps
+(release 1.2.1) and 25.7 ps (release 1.3) at SS.
 
-The arrival at the reference pin of the SDC views is 248.9 ps at SS and 142.2 ps at FF. The timing models give the
+The arrival at the reference pin of the SDC views is 256.2 ps at SS and 146.1 ps at FF. The timing models give the
 insertion delay from the pin, without a driver, as the clock tree paths of clk_core. At a clock slew of 20 ps they
-span 198.6 to 261.5 ps at SS and 118.6 to 157.4 ps at FF.
+span 206.3 to 278.9 ps at SS and 121.1 to 169.1 ps at FF.
 
 Interface timing
 ----------------
@@ -223,25 +233,26 @@ Interface timing
 The models' setup and hold are counted from the clock edge at the clk_core pin, and their clock-to-output from the
 same edge, at 20 ps slew on clock and data and 5 fF on the outputs besides the pin's own capacitance. Each group
 gives its worst pin. The block's own slack comes from the SDC views on the netlist and SPEF, with the budgets, the
-drivers and the 5% derate. These are the figures of ``make views-figures`` in the release 1.2.1 run, and all
+drivers and the 5% derate. These are the figures of ``make views-figures`` in the release 1.3 run, and all
 times are in ps.
 
 ======  =========  =====  =====  ==========  ==========  ===========  ==========
 corner  interface  setup  hold   output min  output max  setup slack  hold slack
 ======  =========  =====  =====  ==========  ==========  ===========  ==========
-SS      eq_in      10.6   163.8                          116.7        51.8
-SS      cfg_in     -1.2   152.7                          35.6         59.6
-SS      dm_out                   348.9       466.6       114.8        119.7
-SS      cfg_out                  344.8       389.5       126.0        115.9
-FF      eq_in      4.5    103.5                          241.9        17.9
-FF      cfg_in     -3.5   96.7                           149.4        20.3
-FF      dm_out                   192.9       245.0       253.0        52.0
-FF      cfg_out                  194.5       211.4       218.4        53.7
+SS      eq_in      5.5    163.9                          112.3        48.3
+SS      cfg_in     8.5    166.6                          22.5         50.2
+SS      dm_out                   354.8       451.8       137.7        119.4
+SS      cfg_out                  343.6       394.2       128.5        108.7
+FF      eq_in      -2.1   104.4                          245.6        15.9
+FF      cfg_in     -3.3   102.9                          147.4        19.7
+FF      dm_out                   196.2       239.2       263.2        52.0
+FF      cfg_out                  194.0       213.2       220.7        49.9
 ======  =========  =====  =====  ==========  ==========  ===========  ==========
 
 The hold figures are large because the data reach the input flops long before the clock does. An input held until
 the mean arrival at the flops (the budget's minimum delay of 0) meets them at both corners. The tightest interface
-is the configuration input at SS, with 35.6 ps of setup slack against its 390 ps budget.
+is the configuration input at SS, with 22.5 ps of setup slack against its 390 ps budget (35.6 ps in release
+1.2.1).
 
 Reset
 -----
@@ -292,9 +303,11 @@ L therefore ranges from 49 to 140 cycles, within the 330 that the slice merge do
 Scan
 ----
 
-The block has full scan in 16 chains of 929 to 930 flops, from scan_in[i] to scan_out[i]. scan_en high selects
-shift mode, in which the clock runs at 100 MHz (10 ns) and every clock gate is open. The 153 gates that synthesis
-infers and the search array's history slot and lane gates take scan_en on their test pins like the others. scan_en
+The block has full scan in 16 chains of 886 to 887 flops, from scan_in[i] to scan_out[i] (929 to 930 in release
+1.2.1). scan_en high selects
+shift mode, in which the clock runs at 100 MHz (10 ns) and every clock gate is open. The 217 gates that synthesis
+infers (153 in release 1.2.1), the search array's history slot and lane gates and the configuration decoder's
+shadow set gate take scan_en on their test pins like the others. scan_en
 must be 0 in functional operation, and scan_out has no functional meaning. ASAP7's scan flops have only an inverted
 output, so each chain inverts at every stage, and a bit reaches scan_out inverted or not by the parity of its
 position in the chain. scan_en is buffered as a tree inside the block.
@@ -315,24 +328,27 @@ of which the nine register files took 67.1 mW (their Liberty power plus 2.5 mW e
 The whole sign-off run of release 1.1 read 106.7 mW on the layout of commit f33a695, of which the register files
 took 67.1 mW, and the release 1.2 run 106.6 mW on the frozen layout of commit d8b967b (105.8 mW after the Vt
 recovery), of which the register files took 67.1 mW. The release 1.2.1 run read 106.5 mW on the frozen layout of
-commit df93b0d and 105.7 mW after the Vt recovery. These runs average the workload run, its 900 idle rows
+commit df93b0d and 105.7 mW after the Vt recovery. The release 1.3 run read 102.5 mW on the frozen layout of
+commit 6634c38 and 101.8 mW after the Vt recovery, of which the register files took 67.2 mW and the standard
+cells 34.6 mW (the sum of its ``power/instances.tsv``). These runs average the workload run, its 900 idle rows
 included.
 
 Static IR drop may be at most 2.5% of the supply on each rail, and the drops of the block and the chip grid add.
 The block's own share, fed ideally over its M9 pins, is:
 
-====  ===============  =========================================  ==========================
+====  ===============  =========================================  ========================
 rail  drop             worst point                                run
-====  ===============  =========================================  ==========================
-VDD   1.15% (8.03 mV)  the first clock buffer behind the search   release 1.2.1 run, ``cpr``
-                       line's gate (136.03, 26.19)
-VSS   1.00% (7.03 mV)  a leaf buffer of the search array's gated  release 1.2.1 run, ``cpr``
-                       clock (181.33, 97.20)
-====  ===============  =========================================  ==========================
+====  ===============  =========================================  ========================
+VDD   1.27% (8.87 mV)  the root buffer behind the derotator's     release 1.3 run, ``cpr``
+                       input gate (136.03, 14.85)
+VSS   1.22% (8.56 mV)  an inverter beside it (135.68, 15.12)      release 1.3 run, ``cpr``
+====  ===============  =========================================  ========================
 
-That leaves the chip's grid 1.50% (10.5 mV) of the VSS rail and 1.35% (9.5 mV) of the VDD rail down to the
-block's M9 pins. The Vt-recovered database read 1.13% and 0.99% in the same run, since the recovery changes no
-wire and lowers leakage. Release 1.2 read 1.09% on VDD and 1.03% on VSS, release 1.1 read 1.61% on VDD and 1.91% on VSS (worst at the west input buffers), and
+That leaves the chip's grid 1.28% (8.9 mV) of the VSS rail and 1.23% (8.6 mV) of the VDD rail down to the
+block's M9 pins. The Vt-recovered database read 1.26% and 1.21% in the same run, since the recovery changes no
+wire and lowers leakage. Release 1.2.1 read 1.15% on VDD and 1.00% on VSS, at the first clock buffer behind the
+search line's gate and a leaf buffer of the search array's gated clock; release 1.2 read 1.09% on VDD and 1.03% on
+VSS, release 1.1 read 1.61% on VDD and 1.91% on VSS (worst at the west input buffers), and
 release 1.0 1.61% and 1.60% (layout of commit c750c33).
 
 Power
@@ -340,22 +356,29 @@ Power
 
 We measure the standard cells' power at full load at TT with ``scripts/power_breakdown.py``, from the activity of
 a bench case in its load window on the Vt-recovered database. Release 1.1 gates the clocks of registers that load
-on few edges (Rousay-CPR implementation, Power). The figures of release 1.2 come from the release run's ECO
-database (Release 1.2 run), those of release 1.1 from run ``power_lanes`` (Power recovery for release 1.1), and
-those of release 1.0 from the breakdown of release 1.0 (Power breakdown of release 1.0). Until release 1.2.1 the breakdown
-timed the layout without its wires, and the rows without wires are those figures. With the wires release 1.2.1
-draws 59.98 mW on the workload and 62.92 mW on qam64, over the 55.0 and 57.7 mW that the targets allow (Power with
-extracted wires).
+on few edges, and release 1.3 those of the anchor's lane stages and the configuration's shadow set and takes out
+registers that only carried rows (Rousay-CPR implementation, Power). The figures of release 1.3 come from the
+release run's ECO database (Release 1.3 run), those of release 1.2 from its release run's (Release 1.2 run), those
+of release 1.1 from run ``power_lanes`` (Power recovery for release 1.1), and those of release 1.0 from the
+breakdown of release 1.0 (Power breakdown of release 1.0). Until release 1.2.1 the breakdown timed the layout
+without its wires, and the rows without wires are those figures; the rows with wires of releases 1.2 and 1.2.1 are
+from records "Power with extracted wires" and "Power with wires on release 1.2.1". The limits are 55.0 mW on the
+workload and 57.7 mW on qam64, with wires.
 
-==========================  ===========  ===========  ===========  =============
-power at TT, full load      release 1.0  release 1.1  release 1.2  release 1.2.1
-==========================  ===========  ===========  ===========  =============
-standard cells, workload    67.26 mW     54.44 mW     54.22 mW     -
-the same with wires         -            -            60.12 mW     59.98 mW
-standard cells, qam64 case  69.75 mW     57.15 mW     56.89 mW     -
-the same with wires         -            -            63.02 mW     62.92 mW
-nine register files         69.45 mW     69.45 mW     69.45 mW     69.45 mW
-==========================  ===========  ===========  ===========  =============
+==========================  ===========  ===========  ===========  =============  ===========
+power at TT, full load      release 1.0  release 1.1  release 1.2  release 1.2.1  release 1.3
+==========================  ===========  ===========  ===========  =============  ===========
+standard cells, workload    67.26 mW     54.44 mW     54.22 mW     -              -
+the same with wires         -            -            60.12 mW     59.98 mW       53.84 mW
+standard cells, qam64 case  69.75 mW     57.15 mW     56.89 mW     -              -
+the same with wires         -            -            63.02 mW     62.92 mW       57.50 mW
+nine register files         69.45 mW     69.45 mW     69.45 mW     69.45 mW       69.45 mW
+==========================  ===========  ===========  ===========  =============  ===========
+
+Sign-off's power check averages its own run of the whole workload case, idle rows included, on its own extraction,
+and counts each register file at its Liberty power plus 2.5 mW. Over the same window the breakdown's standard-cell
+power stands within a few tenths of a percent of sign-off's (Release 1.3 run). The figures of sign-off for each
+release are under Supply.
 
 Each register file draws 7.59 mW internal and 0.13 mW leakage. Its model gives the same energy on every clock edge
 whatever the read and write enables, so holding an enable low saves nothing. Only a stopped clock saves power,
