@@ -132,7 +132,10 @@ extracted from the layout:
 A cell counts to the unit in its name, or else to the units of the cells that it drives, and to ``shared`` where
 those are several. For a case that prints no load window, ``--load-rows FIRST END LATENCY`` gives it in input rows.
 ``--window START END`` takes another window in ns, and ``--whole`` the whole run from time 0 to the edge after its
-last cycle, which is sign-off's window for its power check. The report goes to ``build/checks/power_breakdown.txt``,
+last cycle, which is sign-off's window for its power check. Each release record sets the breakdown's standard-cell
+power over that window on the ECO database beside the sum of the standard cells in sign-off's own
+``power/instances.tsv`` of ``cpr_eco`` (release 1.2.1: 38.46 against 38.62 mW; release 1.3: 34.42 against
+34.58 mW). The report goes to ``build/checks/power_breakdown.txt``,
 or another name given with ``--name``. The script stops with an error where the timer's tables of nets or of
 unannotated drivers are missing or unparsed, or where more than 1% of the driven nets have no capacitance.
 
