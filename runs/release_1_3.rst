@@ -141,6 +141,9 @@ passed at 16:44:25 UTC, in 1,115 s (18.6 minutes), with exit 0: the model's test
 one branch, and the flow, the early check, the floorplan and scan check, sign-off's layout checks, the project's
 checks and the equivalence proof on the other. Release 1.2 took 1,141 s the same way on commit 9e35ee0.
 
+The model and the cases are those of release 1.2.1: ``make cases`` on a clean clone of commit fb5c9fe rewrote
+``tests/cases/`` and left the work tree unchanged.
+
 What was not run
 ----------------
 
