@@ -30,6 +30,23 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# A line of the constraints that fails is only a warning here, so the clock is checked against design.json.
+set design_file [open $::env(DESIGN_HOME)/design.json]
+set design_text [read $design_file]
+close $design_file
+if {![regexp {"period_ns":\s*([0-9.]+)} $design_text -> period_ns]} {
+  error "design.json gives no period_ns"
+}
+set clocks [get_clocks -quiet clk_core]
+if {[llength $clocks] != 1} {
+  error "the constraints create no clock clk_core"
+}
+set period [get_property [lindex $clocks 0] period]
+if {abs($period - $period_ns * 1000.0) > 0.5} {
+  error "clk_core has a period of $period ps, and design.json gives $period_ns ns"
+}
+puts "CLOCK clk_core $period ps"
+
 # The declarations of the register arrays, for the names that the RTL check pairs
 write_elaborated_rtl -names $out_dir/elaborated.v
 
