@@ -1,5 +1,14 @@
 # CLOCK
-create_clock -name clk_core -period 709 [get_ports clk_core]
+# The period is set in one place, the first clock of design.json (period_ns), which sign-off, the testbench
+# runs, the flow, the views and the power and measure scripts all read; it is found beside this file's folder.
+# Release 1.4 is the 666 ps (1.50 GHz) grade; release 1.3 is the 709 ps (1.41 GHz) grade.
+set design_file [open [file join [file dirname [file dirname [file normalize [info script]]]] design.json]]
+set design_text [read $design_file]
+close $design_file
+if {![regexp {"period_ns":\s*([0-9.]+)} $design_text -> clk_core_period_ns]} {
+  error "design.json gives no period_ns"
+}
+create_clock -name clk_core -period [expr {round($clk_core_period_ns * 1000.0)}] [get_ports clk_core]
 set_clock_uncertainty -setup 21 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 

@@ -282,6 +282,8 @@ def main():
     parser.add_argument("--window-ns", type=float, nargs=4, metavar=("LOAD_START", "LOAD_END", "IDLE_START",
                                                                      "IDLE_END"),
                         help="windows in place of the ones that the run prints")
+    parser.add_argument("--period-ns", type=float, default=None,
+                        help="clock period of the run (default: the first clock of design.json)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--name", default="idle_power", help="name of the run and its results file")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "checks")
@@ -340,7 +342,9 @@ def main():
         files = [cells] + simulation.MACRO_MODELS + [netlist, bench, wrapper(run_dir / "power_tb.sv", vcd)]
         file_list = simulation.write_file_list(run_dir / "files.f", files)
         log = run_dir / "workload.log"
-        text, passed = simulation.run(file_list, "power_tb", args.seed, [f"+test={args.test}"], log, "BENCH")
+        period_ns = args.period_ns or simulation.clock_period_ns()
+        text, passed = simulation.run(file_list, "power_tb", args.seed,
+                                      [f"+test={args.test}", f"+period_ns={period_ns}"], log, "BENCH")
         if not passed:
             raise PowerError(f"the bench fails on this netlist, so its activity is not the workload's, see {log}")
         figures = dict(re.findall(r"^FIGURE (\w+) ([-\d.]+)$", text, flags=re.M))

@@ -16,7 +16,6 @@ from netlist import NetlistError, net_name, parse, top_module
 from simulation import ROOT, SimulationError
 
 MIN_ANNOTATED_PCT = 95.0
-PERIOD_NS = 0.709
 SUPPLY_V = 0.7              # TT supply of the power analysis
 TOP_NETS = 20
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
@@ -245,7 +244,7 @@ def net_drivers(top):
     return drivers, fanout
 
 
-def nets_report(top, rows, resolved, nets, activity, cycles, layout):
+def nets_report(top, rows, resolved, nets, activity, cycles, layout, period_ns):
     """Switched capacitance of every net (capacitance times toggles per cycle), the largest nets and the wire share
     of each unit's switching."""
     bits = activity["bits"]
@@ -276,7 +275,7 @@ def nets_report(top, rows, resolved, nets, activity, cycles, layout):
     largest = table[:TOP_NETS]
     data_nets = [entry for entry in table if entry[9] != "clock tree"][:TOP_NETS]
     lengths = routed_lengths(layout, {entry[1] for entry in largest + data_nets})
-    watts = 0.5 * SUPPLY_V ** 2 / (PERIOD_NS * 1e-9)   # per farad toggled each cycle
+    watts = 0.5 * SUPPLY_V ** 2 / (period_ns * 1e-9)   # per farad toggled each cycle
     lines = []
     for title, entries in (("net", largest), ("data net", data_nets)):
         lines += ["", f"{title}\tunit\tdriver\tdriver cell\tfanout\tlength um\tpin fF\twire fF\ttoggles per cycle\t"
@@ -341,6 +340,8 @@ def main():
     parser.add_argument("--window", type=float, nargs=2, metavar=("START_NS", "END_NS"),
                         help="an activity window of its own instead of the load")
     parser.add_argument("--whole", action="store_true", help="the whole run, from time 0 to its last edge")
+    parser.add_argument("--period-ns", type=float, default=None,
+                        help="clock period of the run (default: the first clock of design.json)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--name", default="power_breakdown")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "checks")
@@ -349,6 +350,8 @@ def main():
     run_dir = args.out / args.name
     run_dir.mkdir(parents=True, exist_ok=True)
     try:
+        period_ns = args.period_ns or simulation.clock_period_ns()
+        print(f"clock period {period_ns:.3f} ns")
         if not args.layout.is_file():
             raise BreakdownError(f"{args.layout}: no such file")
         copy = run_dir / "layout.def"
@@ -375,27 +378,28 @@ def main():
                                                       wrapper(run_dir / "power_tb.sv", vcd)]
         file_list = simulation.write_file_list(run_dir / "files.f", files)
         log = run_dir / "bench.log"
-        text, passed = simulation.run(file_list, "power_tb", args.seed, [f"+test={args.test}"], log, "BENCH")
+        text, passed = simulation.run(file_list, "power_tb", args.seed,
+                                      [f"+test={args.test}", f"+period_ns={period_ns}"], log, "BENCH")
         if not passed:
             raise BreakdownError(f"the bench fails on this netlist, see {log}")
         figures = dict(re.findall(r"^FIGURE (\w+) ([-\d.]+)$", text, flags=re.M))
         if args.whole:
             if "cycles" not in figures:
                 raise BreakdownError(f"case {args.test} prints no cycle count")
-            start_ns, end_ns = 0.0, PERIOD_NS / 2 + int(figures["cycles"]) * PERIOD_NS
+            start_ns, end_ns = 0.0, period_ns / 2 + int(figures["cycles"]) * period_ns
         elif args.window:
             start_ns, end_ns = args.window
         elif args.load_rows:
             first, end, latency = args.load_rows
-            half = PERIOD_NS / 2
-            start_ns, end_ns = half + (first + latency) * PERIOD_NS, half + end * PERIOD_NS
+            half = period_ns / 2
+            start_ns, end_ns = half + (first + latency) * period_ns, half + end * period_ns
         elif "load_start_ns" in figures and "load_end_ns" in figures:
             start_ns, end_ns = float(figures["load_start_ns"]), float(figures["load_end_ns"])
         else:
             raise BreakdownError(f"case {args.test} prints no load window and no --load-rows was given")
         if not end_ns > start_ns:
             raise BreakdownError(f"empty load window {start_ns} to {end_ns} ns")
-        cycles = (end_ns - start_ns) / PERIOD_NS
+        cycles = (end_ns - start_ns) / period_ns
         print(f"case {args.test}, window {start_ns:.3f} to {end_ns:.3f} ns ({cycles:.0f} cycles)")
         activity = read_activity(vcd, {"load": (start_ns, end_ns)})["load"]
         vcd.unlink()
@@ -468,7 +472,8 @@ def main():
     def mw(value):
         return f"{value * 1e3:.3f}"
 
-    lines = [f"case {args.test}, {cycles:.0f} cycles from {start_ns:.3f} to {end_ns:.3f} ns, {args.layout}",
+    lines = [f"case {args.test}, {cycles:.0f} cycles of {period_ns:.3f} ns from {start_ns:.3f} to {end_ns:.3f} ns, "
+             f"{args.layout}",
              f"standard cells {mw(reported)} mW, register files {mw(groups['Macro'])} mW", "",
              "kind\tmW\tshare"]
     lines += [f"{kind}\t{mw(kind_total[kind])}\t{100 * kind_total[kind] / total:.1f}%" for kind in KINDS]
@@ -484,7 +489,7 @@ def main():
     lines += ["", "register file\tinternal mW\tswitching mW\tleakage mW"]
     lines += [f"{name}\t{mw(row['internal'])}\t{mw(row['switching'])}\t{mw(row['leakage'])}"
               for name, row in sorted(macros.items())]
-    lines += nets_report(top, rows, resolved, nets, activity, cycles, run_dir / "layout.def")
+    lines += nets_report(top, rows, resolved, nets, activity, cycles, run_dir / "layout.def", period_ns)
     lines += registers_report(rows, resolved, rates, top)
     lines += unannotated_report(top, nets, unannotated)
     report = "\n".join(lines) + "\n"

@@ -1,3 +1,4 @@
+import json
 import os
 import re
 import subprocess
@@ -13,6 +14,17 @@ CLOCK_TO_OUTPUT = "0.01"
 
 class SimulationError(Exception):
     pass
+
+
+def clock_period_ns(design=ROOT / "design.json"):
+    """The period of clk_core: the first clock's period_ns in design.json, the one place that sets it."""
+    try:
+        period = float(json.loads(Path(design).read_text())["clocks"][0]["period_ns"])
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        raise SimulationError(f"{design}: no period_ns for the first clock ({error})")
+    if not period > 0:
+        raise SimulationError(f"{design}: period_ns {period} is not positive")
+    return period
 
 
 def kit_cells(out_dir):
