@@ -3,7 +3,7 @@ source [file dirname [info script]]/common.tcl
 open_stage 4_scan
 
 # FIRST PLACEMENT
-global_placement -density $place_density
+global_placement -density $place_density -random_seed $place_seed
 
 # SCAN CHAINS
 source [file dirname [info script]]/scan_stitch.tcl
@@ -15,7 +15,7 @@ buffer_ports -inputs -outputs
 # TIMING-DRIVEN PLACEMENT
 # The fanout limit of the flow, not of sign-off, also turns the scan enable into a buffer tree.
 set_max_fanout $max_fanout [current_design]
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 repair_design
 detailed_placement

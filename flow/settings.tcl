@@ -116,6 +116,12 @@ set async_inputs {rst_n}
 
 # PLACEMENT
 set place_density 0.78
+# The placer's seed. 1 is the placer's own default, which every release has used; a trial that measures how
+# far a new placement of the same netlist moves the figures sets PLACE_SEED, in a build folder of its own.
+set place_seed 1
+if {[info exists ::env(PLACE_SEED)]} {
+  set place_seed $::env(PLACE_SEED)
+}
 set max_fanout 32
 set setup_margin 5                   ;# routing and extraction take back a few ps
 set hold_margin 10                   ;# sign-off reads hold about 5 ps below the flow
