@@ -122,6 +122,9 @@ def main():
         if set(header) != {"period", "worst_slack"}:
             raise PathError(f"{report} has no period or worst slack")
         paths = parse_paths(text)
+        if float(header["worst_slack"]) < args.slack_max and not paths:
+            raise PathError(f"the worst slack is {header['worst_slack']} ps, but {report} gives no path under "
+                            f"{args.slack_max:g} ps")
         loops = re.findall(r"^loop (\S+) (-?[\d.]+) (\S+) (\S+) (\d+)$", text, flags=re.M)
         if args.loops and not loops:
             raise PathError(f"{report} gives no loop")
