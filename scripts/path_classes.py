@@ -135,7 +135,8 @@ def main():
     classes = defaultdict(list)
     for path in paths:
         classes[(unit_of(path), path_kind(path))].append(path)
-    lines = [f"layout {args.layout}, {args.parasitics} wires, clock tree {args.clock_tree}, "
+    lines = ["Written by scripts/path_classes.py.",
+             f"layout {args.layout}, {args.parasitics} wires, clock tree {args.clock_tree}, "
              f"period {float(header['period']):.1f} ps, worst slack {float(header['worst_slack']):.2f} ps",
              f"{len(paths)} endpoints under {args.slack_max:g} ps", "",
              "unit\tkind\tendpoints\tworst slack ps\ttree ps\tstart\tend"]
