@@ -179,6 +179,38 @@ reconvergence credit and lost 30 ps to skew and derate. With the unit buffer the
 for a tree that is 12 to 15 ps deeper (the record of the unit gate tree in ``runs/``). Paths between units still
 share only the root buffer.
 
+Timing budgets
+--------------
+
+The clock period is set in one place, the first clock of ``design.json`` (``period_ns``), which the functional
+constraints, sign-off, the testbench runs and the power and idle scripts read, and which synthesis checks against
+the clock that it reads. Release 1.4 keeps 709 ps (1.41 GHz, 90 GBd); the 666 ps grade (1.50 GHz, 96 GBd) was
+tried and is not released (the record "Where 666 ps fails" in ``runs/``). The budgets of both periods follow from
+the same constraints: 21 ps of setup uncertainty, 5% late and early derates, a flop setup of about 20 ps, and the
+port budgets of the interface notes, which are fixed in picoseconds because the neighbours' own timing does not
+scale with the period.
+
+====================================================  ==========  ==========  =======================================
+budget                                                709 ps      666 ps      derivation
+====================================================  ==========  ==========  =======================================
+register to register, after uncertainty               688 ps      645 ps      period - 21 ps
+data path with derate and setup                       636 ps      595 ps      (period - 21 - 20 ps) / 1.05
+loss between gated subtrees                           -           8 to 24 ps  measured on release 1.3's routed
+                                                                              layout timed at 666 ps, worst path of
+                                                                              each failing class, with the
+                                                                              reconvergence credit given back
+data path behind a gated launch                       612-628 ps  571-587 ps  the line above less that loss
+equalizer inputs, from the mean clock arrival         424 ps      381 ps      period - 285 ps
+demapper outputs, to the mean clock arrival           389 ps      346 ps      period - 320 ps
+configuration channel, both ways                      319 ps      276 ps      period - 390 ps
+====================================================  ==========  ==========  =======================================
+
+The configuration input path had 22.5 ps of setup slack at SS against its 319 ps in release 1.3, so it takes about
+296 ps, and at 666 ps it misses by about 20 ps: release 1.3's routed layout timed at 666 ps reads -20.0 ps from
+cfg_in_valid to cfg_in_ready's register. The loss between gated subtrees is the difference of the launch and
+capture clock arrivals less the reconvergence credit, taken from the path classes of the same record; it is
+largest where the launch sits behind a gate that hangs below a unit gate.
+
 Scan
 ----
 
