@@ -32,3 +32,16 @@ derot_output,2026-12-25,d174c88 with the flow of d0b181e,GDS; power with wires,9
 shadow_gate,2026-12-25,d0b181e,GDS and ECO; sign-off rtl; power with wires,9.07,0,11.15,,0,15643,90702
 cluster_32,2026-12-25,d0b181e with tree clusters of 32 (not kept),GDS; power with wires,10.53,0,10.66,,0,15657,90845
 release_1_3,2026-12-25,6634c38,GDS and ECO; whole sign-off cpr and cpr_eco (PASS); views; CI alone,9.07,0,11.15,,0,15643,90702
+rtl13_666,2026-12-25,aa1b1e4 with the constraints at 666 ps (not kept),GDS and ECO; power with wires,2.18,0,10.30,,0,15906,93180
+cfg_fix,2026-12-25,4127177 with the configuration input's free-slot write (not kept),routed; flow's final check failed setup (-9.89 func),-9.83,-145.9,5.56,,,15859,93471
+cfg_fix_effort,2026-12-25,4127177 with cfg_fix and synthesis at high effort (not kept),routed,-14.17,-1466.9,4.85,,,15648,
+inner_gates,2026-12-25,aa1b1e4 netlist at 666 ps with inner gates on their own buffers (not kept),routed; flow's final check failed setup (-7.52 func),-7.51,-51.3,8.47,,,15714,90904
+inner_gates_effort,2026-12-25,cfg_fix_effort netlist with inner gates (not kept),routed; flow's final check failed setup (-12.87 func),-12.86,-1166.4,5.63,,,15462,88478
+inner_gates_cfg,2026-12-25,cfg_fix netlist with inner gates (not kept),global route,-12.92,-1041.4,5.19,,,15673,90629
+useful_skew,2026-12-25,cfg_fix netlist with a useful skew of 30 ps in the tree (not kept),clock tree; equal to the trial without it,-13.03,-605.6,2.83,,,15568,
+no_slvt_repair,2026-12-25,cfg_fix netlist with SLVT barred from repair (not kept),clock tree,-16.25,-3701.4,2.14,,,15630,89733
+func_mode_repair,2026-12-25,cfg_fix netlist with setup repair in the func mode before routing (not kept),routed; flow's final check failed setup (-12.17 func),,,8.83,,,15677,91059
+func_mode_repair_13,2026-12-25,aa1b1e4 netlist at 666 ps with setup repair in the func mode before routing (not kept),routed; flow's final check failed setup (-13.13 func),,,4.14,,,15682,91019
+seed_2,2026-12-25,44b2e57 with PLACE_SEED=2,GDS and ECO; power with wires,1.35,0,10.63,,0,15613,90574
+seed_3,2026-12-25,44b2e57 with PLACE_SEED=3,GDS and ECO; power with wires,8.76,0,10.54,,0,15682,91180
+seed_4,2026-12-25,44b2e57 with PLACE_SEED=4,GDS and ECO; power with wires,2.11,0,11.35,,0,15664,90774
