@@ -291,3 +291,33 @@ session's output is not understood or a figure is missing, and when a session fa
 ``tests/cases/views_bad/gen_views_compare_bad.py`` writes a copy of the views, with the SS model's hold arcs of the
 16 scan inputs taken out, to ``build/views/bad_compare/``. On such a copy of the release 1.0 views the script
 stopped with "cpr_ss.lib: scan_in[14] has no hold arc" and exit 2.
+
+Clock period
+------------
+
+The clock period is set once, as the first clock's ``period_ns`` in ``design.json``, and the functional
+constraints read it from there. Synthesis runs the constraints in a confined reader in which a failing line is
+only a warning, so the synthesis script (``tools/``) reads ``design.json`` itself after the constraints and stops
+unless clk_core exists with exactly that period. A copy of the constraints with the clock written as 700 ps,
+synthesized at 666 ps in ``design.json``, stopped the synthesis with "clk_core has a period of 700.0 ps, and
+design.json gives 0.666 ns". Before the check, the constraints' reader could not open ``design.json`` and the run
+went on with no clock at all, which is what the check now stops.
+
+Path classes and DRC windows
+----------------------------
+
+Two scripts serve the run records and judge no limit; each exits with 1 and a FAIL line when it cannot give its
+table.
+
+``scripts/path_classes.py --def LAYOUT --parasitics extracted|estimated --clock-tree built|ideal`` times a layout
+at SS in the func mode, with the constraints read again once the clock is propagated and the wires are in place,
+and sorts every endpoint under ``--slack-max`` (0 ps) by unit and kind: feed-forward stage, one-cycle loop,
+register-file read or write, port path and clock-gate enable. With ``--loops`` it gives every register group that
+reaches its own data pins in one cycle, with its worst path. A report line that names no start or endpoint, a
+worst slack under the bound with no path reported, and ``--loops`` with no loop found each stopped it on a bad
+input written for the purpose.
+
+``scripts/drc_windows.py RUN...`` reads sign-off's drc folders and places each window clip on the die's grid of 22
+by 11 windows, by the median centre of the layers whose shapes span less than 15 um in the clip. It stops where a
+run has no report or no passing drc check, no clips, or two clips on one window. A folder without ``report.json``
+and one without clips each stopped it.

@@ -8,6 +8,11 @@ a fourth-power estimate, is interpolated to every lane, and is refined for 16QAM
 search around the coarse phase. Known pilots in QPSK slots catch quadrant slips. The block is one flat level in
 ASAP7 with nine SRAM macros.
 
+Releases 1.0 to 1.4 are the 1.41 GHz grade (709 ps, 90 GBd: sixteen slices of 8 symbols per cycle). A 1.50 GHz
+grade for 96 GBd (666 ps) was attempted in release 1.4 with this specification unchanged and is not released: the
+implementation notes (Timing budgets) give its budgets and the run record "Where 666 ps fails" what limits it. The
+period is set in one place, the first clock of the design description, which every consumer reads.
+
 This document fixes the arithmetic bit for bit, the timing of every side path against the data path, and the
 behaviour at reset, configuration changes and gaps. What is seen at the ports, the configuration packets and the
 register map are in the interface notes (Rousay-CPR interface, all sections). The reference model implements this
