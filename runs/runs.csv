@@ -45,3 +45,6 @@ func_mode_repair_13,2026-12-25,aa1b1e4 netlist at 666 ps with setup repair in th
 seed_2,2026-12-25,44b2e57 with PLACE_SEED=2,GDS and ECO; power with wires,1.35,0,10.63,,0,15613,90574
 seed_3,2026-12-25,44b2e57 with PLACE_SEED=3,GDS and ECO; power with wires,8.76,0,10.54,,0,15682,91180
 seed_4,2026-12-25,44b2e57 with PLACE_SEED=4,GDS and ECO; power with wires,2.11,0,11.35,,0,15664,90774
+scan_by_gate,2026-12-25,54cab34 with the chains stitched by clock gate (not kept),GDS and ECO; power with wires,3.94,0,11.98,,0,15431,88384
+scan_by_gate_2,2026-12-25,54cab34 with the chains stitched by clock gate and PLACE_SEED=2 (not kept),GDS and ECO; power with wires,4.97,0,11.84,,0,15440,87880
+scan_by_gate_3,2026-12-25,54cab34 with the chains stitched by clock gate and PLACE_SEED=3 (not kept),GDS and ECO; power with wires,4.48,0,11.62,,0,15461,88386
