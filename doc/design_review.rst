@@ -343,3 +343,53 @@ Release 1.2.1 was reviewed after its sign-off. These findings were answered in r
      - low
      - ``.ci/run`` was timed alone on a clean clone of the release 1.3 commit with an empty home folder.
      - release 1.3 record (passed in 1,115 s on a clean clone of commit 6634c38 with nothing else running)
+
+Review of release 1.3
+---------------------
+
+Release 1.3 was reviewed after its sign-off. These findings were answered in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Z1
+     - The release runs never applied sign-off's release bars.
+     - medium
+     - The release run gives ``--release`` on both levels (``make signoff SIGNOFF_RECORD=--release``). Sign-off
+       refuses ``--record`` beside ``--release`` ("CI and releases compare figures with the record; write it in a
+       run of your own"), so the release run's figures are judged against the committed record, that of release
+       1.3, whose layout this is.
+     - release 1.4 record (SIGNOFF PASS for ``cpr`` and ``cpr_eco`` with ``--release``, the check record passing on 22 of 22 figures)
+   * - Z2
+     - Sign-off's drc check judged 49 of the die's 242 windows in one draw, and no other draw was made.
+     - medium
+     - The drc check ran on two further draws of the release database (``--seed 2`` and ``--seed 3``, each with
+       its own ``--out``), and the record gives the markers judged and the windows that the three draws covered.
+     - release 1.4 record (three draws pass with no judged marker; 111 of 242 windows covered together)
+   * - Z3
+     - The qam64 margin of release 1.3 (0.20 mW) was judged against "a few tenths of a milliwatt" that no run
+       measured.
+     - medium
+     - The placer's seed is a setting; four placements of the release netlist at 709 ps span 0.40 mW on the
+       workload and 0.39 mW on qam64, and two of the three new ones miss qam64's limit by 0.13 and 0.19 mW. The
+       released placement meets it, and the margin is listed as resting on that placement.
+     - record "Placement spread at 709 ps"
+   * - Z4
+     - Integration could not tell whether a faster release's database still serves the 1.41 GHz grade.
+     - low
+     - Release 1.4's Vt-recovered database at 709 ps is release 1.3's, byte for byte: 53.84 mW on the workload and
+       57.50 mW on qam64 with wires, given in the integration notes beside the 666 ps figures.
+     - release 1.4 record
+
+Release 1.4 also attempted the 1.50 GHz grade (666 ps) and did not release it: release 1.3's design closed the
+flow's own timing at 666 ps by 2.2 ps only with 31.2% SLVT, over the plan's 28%, and drew 59.83 and 63.91 mW with
+wires against 58.5 and 61.4 mW; five attempts at the RTL, synthesis, clock tree and repair ended 7.5 to 16.3 ps
+short. The record "Where 666 ps fails" gives the failing paths by unit and kind, every one-cycle loop and the
+attempts. Closing 666 ps asks for new stage boundaries in five units, an architecture change that needs a review
+of its own before its RTL is written.

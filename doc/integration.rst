@@ -7,7 +7,14 @@ inside and its supplies on M9 straps. Symbols enter on the west edge and leave o
 channel enters and leaves on the north edge, so slices can be chained north to north. What the ports do is in the
 interface notes (Rousay-CPR interface), and the arithmetic in the specification (Rousay-CPR specification).
 
-This is release 1.3, a power recovery of release 1.2.1 with the same function, latency, ports, pin order, outline,
+This is release 1.4, the 1.41 GHz grade (709 ps, 90 GBd) signed off again under sign-off's release bars. Its
+design and layout are those of release 1.3: the flow rebuilds release 1.3's frozen and Vt-recovered databases byte
+for byte (the GDS files differ only in the dates written into them), so the layout, netlist, views and every
+figure of these notes are release 1.3's, and nothing changes for integration. What release 1.4 adds is in the block's records: the 1.50 GHz grade for 96 GBd (666 ps) was
+attempted and is not released (Speed grades), the period is now set in one place, and the release run applied the
+release bars and drew sign-off's DRC windows three times.
+
+Release 1.3 was a power recovery of release 1.2.1 with the same function, latency, ports, pin order, outline,
 supply and timing budgets. The standard cells draw 53.84 mW at full load on the workload and 57.50 mW on qam64 at
 TT with wires, against 59.98 and 62.92 mW in release 1.2.1 (Power). For integration it changes:
 
@@ -34,9 +41,10 @@ timing budgets. For integration it changed:
 - the register check of sign-off, which is open with a 'tool:' reason, the equivalence proof standing in (the
   README gives the item)
 
-The view figures in these notes come from the release 1.3 run (commit 6634c38): ``make views``, ``make
+The view figures in these notes come from the release 1.4 run (commit bd5b77a): ``make views``, ``make
 views-compare`` and ``make views-figures`` wrote the views and their figures from its Vt-recovered database, in the
-checkout of the run (Release 1.3 run).
+checkout of the run, and they are line for line those of the release 1.3 run, from the same database (Release 1.4
+run).
 
 Views
 -----
@@ -46,7 +54,8 @@ Views
 Views read-back). In run ``power_lanes``, writing and reading back every view took 144 s, the model comparison
 3.0 minutes and the figures 106 s, while another build shared the machine. Run ``outline_skew`` took about
 as long, in the release 1.2 run the three targets took 5.9 minutes together, in the release 1.2.1 run 9.4
-minutes, while a CI run shared the machine, and in the release 1.3 run 5.2 minutes. Each router session ran on 4 threads
+minutes, while a CI run shared the machine, in the release 1.3 run 5.2 minutes and in the release 1.4 run 4.9
+minutes. Each router session ran on 4 threads
 and each of the four read-back sessions on one.
 
 =====================  =========================================================================================
@@ -330,8 +339,8 @@ took 67.1 mW, and the release 1.2 run 106.6 mW on the frozen layout of commit d8
 recovery), of which the register files took 67.1 mW. The release 1.2.1 run read 106.5 mW on the frozen layout of
 commit df93b0d and 105.7 mW after the Vt recovery. The release 1.3 run read 102.5 mW on the frozen layout of
 commit 6634c38 and 101.8 mW after the Vt recovery, of which the register files took 67.2 mW and the standard
-cells 34.6 mW (the sum of its ``power/instances.tsv``). These runs average the workload run, its 900 idle rows
-included.
+cells 34.6 mW (the sum of its ``power/instances.tsv``). The release 1.4 run read the same figures on the same
+layouts (commit bd5b77a). These runs average the workload run, its 900 idle rows included.
 
 Static IR drop may be at most 2.5% of the supply on each rail, and the drops of the block and the chip grid add.
 The block's own share, fed ideally over its M9 pins, is:
@@ -339,9 +348,9 @@ The block's own share, fed ideally over its M9 pins, is:
 ====  ===============  =========================================  ========================
 rail  drop             worst point                                run
 ====  ===============  =========================================  ========================
-VDD   1.27% (8.87 mV)  the root buffer behind the derotator's     release 1.3 run, ``cpr``
+VDD   1.27% (8.87 mV)  the root buffer behind the derotator's     release 1.3 and 1.4 runs
                        input gate (136.03, 14.85)
-VSS   1.22% (8.56 mV)  an inverter beside it (135.68, 15.12)      release 1.3 run, ``cpr``
+VSS   1.22% (8.56 mV)  an inverter beside it (135.68, 15.12)      release 1.3 and 1.4 runs
 ====  ===============  =========================================  ========================
 
 That leaves the chip's grid 1.28% (8.9 mV) of the VSS rail and 1.23% (8.6 mV) of the VDD rail down to the
@@ -384,6 +393,28 @@ Each register file draws 7.59 mW internal and 0.13 mW leakage. Its model gives t
 whatever the read and write enables, so holding an enable low saves nothing. Only a stopped clock saves power,
 and the register files' clocks stop when their line's gate closes. Sign-off's power check counts in its own way,
 and its total is not the sum of these figures.
+
+Speed grades
+------------
+
+===================  ==========  ==================================  ==============================================
+rate                 clk_core    per slice                           release
+===================  ==========  ==================================  ==============================================
+90 GBd               709 ps      8 symbols per cycle, 11.28 GSym/s   1.0 to 1.4 (1.3 and 1.4 are one layout)
+96 GBd               666 ps      8 symbols per cycle, 12.0 GSym/s    none: attempted in release 1.4, not closed
+===================  ==========  ==================================  ==============================================
+
+At 666 ps release 1.3's design closed the flow's own timing by 2.2 ps only with 31% of its cells in SLVT, over
+the plan's 28%, and drew 59.83 mW on the workload and 63.91 mW on qam64 with wires after the Vt recovery, against
+58.5 and 61.4 mW for the same energy per symbol. Five attempts at the RTL, synthesis, clock tree and repair each
+ended between 7.5 and 16.3 ps short. The paths that limit it are the feed-forward stages of five units, all within
+30 ps of the period on a layout repaired for 709 ps, the anchor window's one-cycle sum and the configuration
+input (Rousay-CPR implementation, Timing budgets, and the run record "Where 666 ps fails").
+
+Release 1.4's Vt-recovered database at 709 ps is release 1.3's: 53.84 mW on the workload and 57.50 mW on qam64
+with wires (Release 1.4 run). The qam64 figure is 0.20 mW under its limit, and three other placements of the same
+netlist drew 0.12 to 0.39 mW more, two of them over the limit (Placement spread at 709 ps), so the margin rests on
+this placement, which the flow rebuilds exactly.
 
 Register files
 --------------
