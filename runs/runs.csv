@@ -48,3 +48,4 @@ seed_4,2026-12-25,44b2e57 with PLACE_SEED=4,GDS and ECO; power with wires,2.11,0
 scan_by_gate,2026-12-25,54cab34 with the chains stitched by clock gate (not kept),GDS and ECO; power with wires,3.94,0,11.98,,0,15431,88384
 scan_by_gate_2,2026-12-25,54cab34 with the chains stitched by clock gate and PLACE_SEED=2 (not kept),GDS and ECO; power with wires,4.97,0,11.84,,0,15440,87880
 scan_by_gate_3,2026-12-25,54cab34 with the chains stitched by clock gate and PLACE_SEED=3 (not kept),GDS and ECO; power with wires,4.48,0,11.62,,0,15461,88386
+release_1_4,2026-12-25,bd5b77a,GDS and ECO; whole sign-off cpr and cpr_eco with --release (PASS); views; drc draws 2 and 3; CI alone,9.07,0,11.15,,0,15643,90702
