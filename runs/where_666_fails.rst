@@ -89,7 +89,7 @@ u_anchor.unwrapped (unwrap)   12         +82.71 ps                     +133.60 p
 u_anchor.window_im            22         +7.12 ps                      -19.83 ps
 u_anchor.window_re            23         +19.59 ps                     -10.48 ps
 u_search.running[0] to [3]    14 each    +100.10 ps or more            +88.84 ps or more
-u_slot_seq.next_slot[0..7]    5 each     see the report                +50.73 ps or more
+u_slot_seq.next_slot[0..7]    5 each     +107.45 ps or more            +50.73 ps or more
 ============================  =========  ============================  ===============================
 
 The unwrap loop keeps over 80 ps. The window sums of the anchor estimator, a 23-bit add and subtract that closes
