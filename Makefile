@@ -94,7 +94,7 @@ FORCE:
 # only buffers, and the ports and registers that the constraints name are those of the placed layout.
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
-SIGNOFF_RECORD ?=
+SIGNOFF_FLAGS ?=
 CI_FUNCTION_JOBS ?= 4
 CI_EARLY_JOBS ?= 2
 CI_LAYOUT_JOBS ?= 6
@@ -151,7 +151,9 @@ include flow/views.mk
 # SIGN-OFF
 # The whole sign-off from a clean build: every stage and the ECO again, the command's whole run of the frozen
 # and of the recovered layout one after the other, and the project's checks on each. Every part runs, and the
-# target fails at the end if one failed. SIGNOFF_RECORD=--record renews the reference figures.
+# target fails at the end if one failed. SIGNOFF_FLAGS carries sign-off's run options to both levels:
+# --record renews the reference figures in runs/signoff.csv, and --release applies the release bars against
+# the committed record. Sign-off takes only one of the two in a run.
 SIGNOFF_WHOLE_JOBS ?= 5
 ECO_CHECK_VARS = FINAL_DEF=$(ECO_DIR)/10_eco.def FINAL_NETLIST=$(ECO_DIR)/10_eco.v \
 	EQUIV_NETLIST=$(ECO_DIR)/10_eco.v EQUIV_DIR=build/equiv_eco
@@ -170,8 +172,8 @@ signoff:
 	$(MAKE) flow
 	$(MAKE) eco
 	status=0; \
-	$(SIGNOFF) -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks equiv || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
