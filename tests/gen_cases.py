@@ -822,6 +822,40 @@ def soak(case):
     case.idle(80)
 
 
+def depths(case):
+    shallowest = Config(MIXED, anchor=0, search=0, slip=8)
+    deepest = Config(MIXED, **DEEPEST)
+    activation = start(case, shallowest)
+    case.run(activation - case.now)
+    for config, block in ((shallowest, 41), (deepest, 71)):
+        if config is deepest:
+            case.send(config.words())
+            case.run(30, sync=(0,))
+            case.run(case.apply() - case.now)
+
+        # each line's depth with a row either side, where the line's gate closes as the next row arrives
+        anchor_line = config.anchor + 19
+        search_line = math.ceil(config.search / 8) + 13
+        gaps = (anchor_line - 1, anchor_line, anchor_line + 1, search_line - 1, search_line, search_line + 1)
+        for number, gap in enumerate(gaps):
+            # An odd block of MIXED ends on a pilot row, so the row after the gap has none, and the next eq_sync ends
+            # its segment. That row takes the slip decided before the gap, which ties it to the rows before the gap
+            # even where the anchor window does not reach across.
+            case.run(block, sync=(0,))
+
+            # a quarter-turn jump before or within the gap, and a carrier that turns across it
+            turns = number % 3 + 1
+            if number % 2:
+                case.jump(case.now + gap // 2, 0, 1024 * turns)
+            else:
+                case.jump(case.now - 6, 6, 1024 * turns)
+            case.ramp(case.now, gap, case.random.choice((-1, 1)) * case.random.uniform(150.0, 300.0))
+            case.idle(gap)
+            case.run(1)
+    case.run(60, sync=(0,))
+    case.idle(deepest.latency + 10)
+
+
 RUNS = {
     "workload": (workload, dict(seed=1, phase=700.0)),
     "reset": (reset_run, dict(seed=2, phase=-900.0)),
@@ -835,6 +869,7 @@ RUNS = {
     "qam64": (qam64, dict(seed=10, phase=-400.0, noise=4.0, outliers=0.01, edges=0.03)),
     "ties": (ties, dict(seed=11, phase=0.0, drift=0.0, walk=0.0, noise=0.0, outliers=0.02, edges=0.12)),
     "soak": (soak, dict(seed=12, phase=1800.0, outliers=0.02)),
+    "depths": (depths, dict(seed=13, phase=1000.0)),
 }
 
 
