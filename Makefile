@@ -102,6 +102,8 @@ CHECKS_DIR := build/checks
 FINAL_DEF := $(BUILD_DIR)/9_final.def
 FINAL_NETLIST := $(BUILD_DIR)/9_final.v
 LAYOUT_CHECKS := placement,macros,grid,routing,slack
+# Cases beside the locked twelve, which sign-off runs on the RTL only (extra_bench in signoff/cpr.toml)
+MORE_CASES := depths
 
 .PHONY: test model-test function-check cases layout-check fast-checks checks ci ci-function ci-layout signoff
 
@@ -126,6 +128,8 @@ fast-checks: $(BUILD_DIR)/$(DESIGN).gds
 	$(PYTHON) scripts/reset_x.py
 	$(PYTHON) scripts/reset_x.py --netlist $(FINAL_NETLIST)
 	$(PYTHON) scripts/scan_shift.py --def $(FINAL_DEF) --report $(BUILD_DIR)/reports/scan_chains.txt
+	$(PYTHON) scripts/netlist_cases.py --netlist $(BUILD_DIR)/1_synth.v --netlist $(FINAL_NETLIST) \
+	  $(addprefix --test ,$(MORE_CASES))
 
 checks: fast-checks
 	$(PYTHON) scripts/idle_power.py --def $(FINAL_DEF)

@@ -102,3 +102,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched into 16 chains after placement"
+
+# MORE CASES
+# The bench takes twelve runs, all of them locked cases, so a case added beside them runs as a bench of its
+# own: the locked testbench on one more case folder. It counts for coverage and mutants, but not at a release.
+[[extra_bench]]
+top = "cpr_tb"
+files = ["tb/cpr_tb.sv"]
+plusargs = ["+test=depths"]
