@@ -37,6 +37,39 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# The net on a flop's clock pin, which before the clock tree is the clock gate that drives it, or the root.
+proc clock_key {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    error "scan flop [$inst getName] has no clock net"
+  }
+  return [$net getName]
+}
+
+# Orders one half of a stripe by clock gate: the flops behind one gate stay together, the groups follow
+# one another by their mean height and the flops of a group by their own, upward or downward. A chain's
+# neighbours then mostly share a gate, so the shift path between them needs no hold padding against the
+# skew between gated subtrees, and no buffer on it switches with functional data at full load.
+proc gate_order {half direction} {
+  set groups [dict create]
+  foreach unit $half {
+    dict lappend groups [clock_key [lindex $unit 2]] $unit
+  }
+  set keyed {}
+  dict for {key members} $groups {
+    set sum 0.0
+    foreach unit $members {
+      set sum [expr {$sum + [lindex $unit 1]}]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $key $members]
+  }
+  set order {}
+  foreach group [lsort -real -$direction -index 0 $keyed] {
+    lappend order {*}[lsort -integer -$direction -index 1 [lindex $group 2]]
+  }
+  return $order
+}
+
 proc net_of {iterm} {
   global block
   set net [$iterm getNet]
@@ -83,7 +116,7 @@ set flop_count [expr {[llength $units] + [llength $seconds]}]
 # CHAINS
 # The die is cut into vertical stripes of equal flop count, one chain each, west to east. A chain climbs
 # the west half of its stripe and comes down the east half, so both its ends lie near the south edge,
-# where the scan pins are.
+# where the scan pins are. Within each half the flops are grouped by clock gate (gate_order).
 set units [lsort -integer -index 0 $units]
 set target [expr {double($flop_count) / $scan_chain_count}]
 set chains {}
@@ -106,8 +139,8 @@ dict for {first second} $second_of {
 set index 0
 foreach chain $chains {
   set middle [lindex [lsort -integer [lmap unit $chain { lindex $unit 0 }]] [expr {[llength $chain] / 2}]]
-  set up [lsort -integer -index 1 [lmap unit $chain { if {[lindex $unit 0] > $middle} continue; set unit }]]
-  set down [lsort -integer -decreasing -index 1 [lmap unit $chain { if {[lindex $unit 0] <= $middle} continue; set unit }]]
+  set up [gate_order [lmap unit $chain { if {[lindex $unit 0] > $middle} continue; set unit }] increasing]
+  set down [gate_order [lmap unit $chain { if {[lindex $unit 0] <= $middle} continue; set unit }] decreasing]
   set order [concat {*}[lmap unit [concat $up $down] { lrange $unit 2 end }]]
 
   set scan_in [$block findBTerm "scan_in\[$index\]"]
