@@ -11,8 +11,12 @@ export VIEWS_SOURCE VIEWS_DIR
 
 .PHONY: views views-figures views-compare
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEWS_DIR)/$(DESIGN)_scan_chains.txt
 	$(PYTHON) scripts/views_check.py --views $(VIEWS_DIR)
+
+# The chain order, traced through the views' netlist and held to the flow's stitch report flop by flop
+$(VIEWS_DIR)/$(DESIGN)_scan_chains.txt: $(VIEWS_DIR)/$(DESIGN).v $(BUILD_DIR)/reports/scan_chains.txt scripts/scan_chains_view.py
+	$(PYTHON) scripts/scan_chains_view.py --netlist $(VIEWS_DIR)/$(DESIGN).v --report $(BUILD_DIR)/reports/scan_chains.txt --out $@
 
 views-figures: $(VIEW_FILES)
 	set -o pipefail; $(PYTHON) scripts/views_figures.py --views $(VIEWS_DIR) | tee $(VIEWS_DIR)/figures.txt
