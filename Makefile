@@ -15,7 +15,8 @@ include tools/tools.mk
 BUILD_DIR ?= build/flow
 SDC_FILE := constraints/cpr_func.sdc
 STAMP := $(PYTHON) flow/stamp.py
-FLOW_COMMON := flow/common.tcl $(SDC_FILE)
+# The functional constraints take the clock period from design.json, so every stage's stamp holds it too.
+FLOW_COMMON := flow/common.tcl $(SDC_FILE) design.json
 SETTINGS := flow/settings.tcl:PLATFORM+WIRES+CELL CHOICE
 export BUILD_DIR THREADS SDC_FILE
 
@@ -31,7 +32,7 @@ flow: finish
 
 $(BUILD_DIR)/1_synth.sum: $(RTL_FILES) FORCE
 	@mkdir -p $(BUILD_DIR)/synth
-	@$(STAMP) $@ $(RTL_FILES) $(SYNTH_SCRIPTS) "flow/settings.tcl:PLATFORM+CELL CHOICE" $(SDC_FILE) \
+	@$(STAMP) $@ $(RTL_FILES) $(SYNTH_SCRIPTS) "flow/settings.tcl:PLATFORM+CELL CHOICE" $(SDC_FILE) design.json \
 	  TEST_PHASES=$(TEST_PHASES) $(SYNTH_OPTIONS)
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.sum

@@ -28,7 +28,7 @@ views-compare: $(VIEW_FILES)
 $(VIEWS_STAMP): $(VIEWS_SOURCE).odb $(VIEWS_GDS) FORCE
 	@mkdir -p $(VIEWS_DIR)/logs
 	@$(STAMP) $@ $(VIEWS_SOURCE).odb $(VIEWS_GDS) flow/views.tcl flow/settings.tcl:PLATFORM tools/views.mk \
-	  constraints/cpr_views.sdc constraints/cpr_func.sdc constraints/cpr_shift.sdc
+	  constraints/cpr_views.sdc constraints/cpr_func.sdc constraints/cpr_shift.sdc design.json
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_STAMP)
 	cp $(VIEWS_GDS) $@
