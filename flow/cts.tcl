@@ -155,7 +155,9 @@ report_clock_skew -hold -corner ff >> $build_dir/reports/6_cts.skew.txt
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement -verbose
 

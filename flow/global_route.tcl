@@ -11,7 +11,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_groute.congestion_final.rpt
 

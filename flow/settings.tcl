@@ -45,6 +45,9 @@ set layer_adjustment 0.25
 # twin, and synthesis may map only to DFFHQN, which the scan swap turns into SDFH.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *DC_ASAP7*}
 set synth_dont_use [concat $dont_use_cells {SDF* ICG*}]
+# Hold repair alone may take the delay cells. An HB4xp67 gives about 40 ps at FF for a third of the energy of a
+# BUFx2, which gives 17 ps, and hold buffers switch with data at full load.
+set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 # Synthesis turns every register enable that 8 to 48 bits share into a clock gate of this cell, which the
 # scan stage then opens in shift mode. Smaller sets keep their multiplexers, because the gate's own clock
 # pin costs about as much as five registers.
