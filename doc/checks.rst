@@ -321,3 +321,25 @@ input written for the purpose.
 by 11 windows, by the median centre of the layers whose shapes span less than 15 um in the clip. It stops where a
 run has no report or no passing drc check, no clips, or two clips on one window. A folder without ``report.json``
 and one without clips each stopped it.
+
+More cases on the netlists
+--------------------------
+
+The testbench takes twelve runs, all of them locked cases, so a case added beside them (``depths``) runs in
+sign-off as a bench of its own, on the RTL. ``make fast-checks`` runs each such case on the synthesized and the
+final netlist with ``scripts/netlist_cases.py``: the locked testbench on the netlist with the kit's cell models,
+four-state from X, one simulation for each netlist and case. A run passes on the bench's own verdict line. One that
+prints FAIL, stops without a verdict or names a case that has no folder fails the check, which writes
+``netlist_cases/results.tsv`` and exits with 1. A copy of release 1.4's final netlist with 20 NAND2x1 gates changed
+to AND2x2 failed at cycle 74 of ``depths`` (``dm_data`` of lane 0 wrong), and a case name with no folder failed too.
+
+Scan chains in the views
+------------------------
+
+``make views`` writes ``cpr_scan_chains.txt`` beside the views with ``scripts/scan_chains_view.py``. It traces
+every chain through the views' netlist, from scan_in[i] through buffers and inverters to the SI pin of the next
+scan flop and on from its QN, until it reaches scan_out[i], and holds the order to the flow's stitch report flop by
+flop. A scan path that reaches no SI pin or two, a chain that loops or ends at another chain's port, and any
+difference from the report fail it, and it then writes no file. Release 1.4's views against a report of chains
+stitched by clock gate failed on all 16 chains, and a copy of those views with two SI connections swapped failed
+with "chain 0 ends at scan_out[3]".
