@@ -393,3 +393,84 @@ wires against 58.5 and 61.4 mW; five attempts at the RTL, synthesis, clock tree 
 short. The record "Where 666 ps fails" gives the failing paths by unit and kind, every one-cycle loop and the
 attempts. Closing 666 ps asks for new stage boundaries in five units, an architecture change that needs a review
 of its own before its RTL is written.
+
+Review of release 1.4
+---------------------
+
+Release 1.4 was reviewed after its sign-off. These findings were answered in release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The README had grown to 19,400 characters with every release's history in it.
+     - low
+     - The README keeps the design, the picture, the current release, the targets against the previous release,
+       the open items and how to use and rebuild the block, under 8,000 characters. The history of releases 1.0
+       to 1.4, their commits, verdicts, power columns and CI timings, moved to the release notes.
+     - README, release notes
+   * - A2
+     - Release 1.4's run was judged against a record that release 1.3's run wrote, because sign-off will not
+       record and apply the release bars in one run.
+     - medium
+     - The record is renewed first: a whole sign-off of both levels with ``--record`` on the candidate commit,
+       whose ``runs/signoff.csv`` is committed, and then the release run with ``--release`` from a clean clone of
+       that commit. The Makefile variable is named ``SIGNOFF_FLAGS`` for what it carries, and the README gives
+       both commands.
+     - release 1.5 record
+   * - A3
+     - The 666 ps open item did not say that no attempt had moved a stage boundary.
+     - low
+     - The README's open item says that release 1.4's attempts changed synthesis, the clock tree, repair and one
+       RTL path, and that none moved a stage boundary of the five units that the record names, so a later
+       attempt starts from the architecture change and its review.
+     - README, open items
+
+Review of the release 1.5 plan
+------------------------------
+
+The plan of release 1.5 was worked against its budgets before work began. Each finding has a row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - With the limit judged on the mean of a few placements, the highest one could sit exactly on the limit.
+     - medium
+     - The highest of five placements is the figure that counts, and the release aims about 0.1 mW under each
+       limit. The five of release 1.5 read at most 53.06 mW on the workload and 56.78 mW on qam64, 1.94 and
+       0.92 mW under the limits, with their mean and spread beside release 1.4's four.
+     - record "Power across five placements at 709 ps"
+   * - B2
+     - The mutant bar had one survivor to spare, so an RTL change could fail it on a new draw.
+     - medium
+     - No RTL changed: both savings are in the flow, and the synthesized netlist is release 1.4's (79,628 cells).
+       The mutant draw is unchanged, 27 of 30 and 17 of 20, with the six known survivors, and the new case
+       ``depths`` catches no further one.
+     - release 1.5 record (sign-off's mutant check)
+   * - B3
+     - Downsizing in the flow could spend the slack that the Vt recovery turns into its saving.
+     - medium
+     - The router's power recovery, tried at global route, resized no cell, so the flow has no downsizing step and
+       the Vt recovery is untouched (SLVT 22.0% to 24.6% frozen, 12.3% to 13.1% after, on the five placements).
+       The savings came from the chains' order and the hold buffers' cells instead.
+     - record "Power across five placements at 709 ps"
+   * - B4
+     - The timing models and parasitics change with the placement.
+     - medium
+     - The release run builds the views and reads them back (``make views``, ``views-compare`` and
+       ``views-figures``), and the integration notes give their new figures and the new chain order, which the
+       views now carry in ``cpr_scan_chains.txt``.
+     - release 1.5 record, integration notes

@@ -215,9 +215,15 @@ Scan
 ----
 
 After the floorplan every flip-flop is swapped for the ASAP7 scan flop of the same drive (SDFHx1 to SDFHx3). After
-the first global placement the flops are stitched by location into 16 chains, which differ by at most one flop.
-The two flops of the reset synchronizer stay together in one chain, and no chain ends on the synchronizer's first
-stage. The ASAP7 scan flop has only an inverted output, so every chain inverts at each stage. Every clock gate takes
+the first global placement the flops are stitched into 16 chains, which differ by at most one flop. The die is cut
+into 16 vertical stripes of equal flop count, one chain each. A chain climbs the west half of its stripe and comes
+down the east half, so both its ends lie near the scan pins on the south edge. From release 1.5, within each half
+the flops are grouped by the clock gate that drives them, the groups ordered by their mean height and the flops of
+a group by their own. Neighbours in a chain then mostly share a gate, so the shift path between them needs no hold
+buffer against the skew between gated subtrees, and no such buffer switches with the functional data at full
+load. On the release placement this left 1,016 buffers on scan paths, against 3,799 when the chains were
+stitched by place alone. The two flops of the reset synchronizer stay together in one chain, and no chain ends on
+the synchronizer's first stage. The ASAP7 scan flop has only an inverted output, so every chain inverts at each stage. Every clock gate takes
 scan_en on its test pin, so shift mode opens them all. scan_en is buffered as a tree by repair. From release 1.3
 the repair times scan_en as an input with no delay, as the flow's final check of the shift mode does, with the scan
 flops' SE pins taken out of hold (both modes of sign-off hold them by case analysis). Hold repair then covers the
@@ -353,3 +359,24 @@ directly, and the flow missed setup by 0.25 ps. Larger clusters of the clock tre
 of 24) saved 0.07 mW and were not kept. The buffers on scan paths between chain neighbours under different gates
 (P4, 0.64 mW) were not changed.
 
+Release 1.5 holds both limits over five placements of the same netlist (``PLACE_SEED`` 1 to 5), with the highest
+of the five as the figure that counts, since one placement drew up to 0.39 mW more than another in release 1.4.
+Record "Power across five placements at 709 ps" gives the breakdown of the highest seed and its rows. Each saving
+below is the range over seeds 1 to 4, measured seed for seed after the Vt recovery, with wires:
+
+===================================================  ====  =============================  ==============================
+change                                               row   where                          saved, workload and qam64
+===================================================  ====  =============================  ==============================
+scan chains grouped by clock gate within each        P4    2,300 to 2,800 fewer cells,    0.10 to 0.38 mW,
+half-stripe                                                scan-path buffers 3,799 to     0.17 to 0.40 mW
+                                                           909 to 1,048
+the delay cells HB1xp67 to HB4xp67 for hold repair   H1    hold buffers, 3,072 to 3,428   0.95 to 1.04 mW,
+alone                                                      down to 2,077 to 2,384         0.89 to 0.99 mW
+===================================================  ====  =============================  ==============================
+
+The kit keeps its narrow cells out of the flow to ease pin access, and the delay cells with them. Hold repair wants
+delay rather than drive, and an HB1xp67 gives about a BUFx2's delay for 42% of its internal energy, so the flow
+lifts the delay cells' exclusion for each hold repair (at the clock tree, at global route and in the routed
+repair) and sets it again at once. The router left no violation with them on any of the five placements. The
+five placements draw at most 53.06 mW on the workload and 56.78 mW on qam64 (seed 3), and 52.70 and 56.38 mW on
+their mean.
