@@ -7,12 +7,21 @@ inside and its supplies on M9 straps. Symbols enter on the west edge and leave o
 channel enters and leaves on the north edge, so slices can be chained north to north. What the ports do is in the
 interface notes (Rousay-CPR interface), and the arithmetic in the specification (Rousay-CPR specification).
 
-This is release 1.4, the 1.41 GHz grade (709 ps, 90 GBd) signed off again under sign-off's release bars. Its
-design and layout are those of release 1.3: the flow rebuilds release 1.3's frozen and Vt-recovered databases byte
-for byte (the GDS files differ only in the dates written into them), so the layout, netlist, views and every
-figure of these notes are release 1.3's, and nothing changes for integration. What release 1.4 adds is in the block's records: the 1.50 GHz grade for 96 GBd (666 ps) was
-attempted and is not released (Speed grades), the period is now set in one place, and the release run applied the
-release bars and drew sign-off's DRC windows three times.
+This is release 1.5, the 1.41 GHz grade (709 ps, 90 GBd). It is a power recovery of release 1.4 in the flow alone,
+with the same RTL, function, latency, ports, pin order, outline, macro placement, supply and timing budgets. Both
+power limits now hold over five placements of the same netlist, the highest drawing 53.06 mW on the workload and
+56.78 mW on qam64 at TT with wires, and the released placement 52.53 and 56.20 mW (Power). For integration it
+changes:
+
+- the order of the scan chains, now grouped by clock gate within each half-stripe, which the views carry in
+  ``cpr_scan_chains.txt`` (Scan)
+- the placement, the clock tree and the cells inside: about 3,650 fewer cells than release 1.4, hold buffers of
+  the kit's delay cells HB1xp67 to HB4xp67, and new names for the buffers that repair and the tree builder insert
+- the clock arrivals, the timing models and the parasitics, from the new placement (Clock, Interface timing)
+
+The flop names are release 1.4's. Release 1.4 kept release 1.3's design and layout byte for byte, and its
+database, views and figures were release 1.3's. It attempted the 1.50 GHz grade for 96 GBd (666 ps), which is not
+released (Speed grades).
 
 Release 1.3 was a power recovery of release 1.2.1 with the same function, latency, ports, pin order, outline,
 supply and timing budgets. The standard cells draw 53.84 mW at full load on the workload and 57.50 mW on qam64 at
@@ -58,20 +67,21 @@ minutes, while a CI run shared the machine, in the release 1.3 run 5.2 minutes a
 minutes. Each router session ran on 4 threads
 and each of the four read-back sessions on one.
 
-=====================  =========================================================================================
-view                   content
-=====================  =========================================================================================
-``cpr.gds``            the layout, copied from the database's GDS
-``cpr.lef``            abstract with every pin, VDD and VSS on M9, and M1 to M9 blocked over the whole die
-``cpr.v``              netlist without supplies, leaving out fill, decap and tap cells
-``cpr_pg.v``           netlist with VDD and VSS, every instance included
-``cpr_ss.lib``         timing model at SS (0.63 V, 100 C), written with the SS libraries alone loaded
-``cpr_ff.lib``         timing model at FF (0.77 V, 0 C), written with the FF libraries alone loaded
-``cpr_ss.spef``        extracted parasitics for SS
-``cpr_ff.spef``        extracted parasitics for FF
-``cpr_func.sdc``       the block's functional constraints, resolved on the routed layout
-``cpr_shift.sdc``      the block's shift-mode constraints, resolved the same way
-=====================  =========================================================================================
+========================  =========================================================================================
+view                      content
+========================  =========================================================================================
+``cpr.gds``               the layout, copied from the database's GDS
+``cpr.lef``               abstract with every pin, VDD and VSS on M9, and M1 to M9 blocked over the whole die
+``cpr.v``                 netlist without supplies, leaving out fill, decap and tap cells
+``cpr_pg.v``              netlist with VDD and VSS, every instance included
+``cpr_ss.lib``            timing model at SS (0.63 V, 100 C), written with the SS libraries alone loaded
+``cpr_ff.lib``            timing model at FF (0.77 V, 0 C), written with the FF libraries alone loaded
+``cpr_ss.spef``           extracted parasitics for SS
+``cpr_ff.spef``           extracted parasitics for FF
+``cpr_func.sdc``          the block's functional constraints, resolved on the routed layout
+``cpr_shift.sdc``         the block's shift-mode constraints, resolved the same way
+``cpr_scan_chains.txt``   the 16 scan chains in order, traced through ``cpr.v`` and held to the flow's stitch report
+========================  =========================================================================================
 
 Because the abstract blocks every layer over the die, the top routes around the block and joins its supply at the
 M9 pins. The kit has one set of extraction rules, so the two SPEF files hold the same resistances and
@@ -313,7 +323,13 @@ Scan
 ----
 
 The block has full scan in 16 chains of 886 to 887 flops, from scan_in[i] to scan_out[i] (929 to 930 in release
-1.2.1). scan_en high selects
+1.2.1). Each chain serves one vertical stripe of the die, west to east, climbing the west half of its stripe and
+coming down the east half. From release 1.5 the flops of each half are grouped by the clock gate that drives them,
+so the order within a chain differs from release 1.4's, while the chains' lengths and ports are the same. The views'
+netlist carries the order through its SI connections, and ``make views`` writes it out flop by flop, first flop
+after scan_in[i] first, to ``cpr_scan_chains.txt``, which it holds to the flow's stitch report (Project checks, Scan
+chains in the views). Test pattern generation must take the order from that file or from the netlist, never from
+an earlier release. scan_en high selects
 shift mode, in which the clock runs at 100 MHz (10 ns) and every clock gate is open. The 217 gates that synthesis
 infers (153 in release 1.2.1), the search array's history slot and lane gates and the configuration decoder's
 shadow set gate take scan_en on their test pins like the others. scan_en
@@ -366,7 +382,10 @@ Power
 We measure the standard cells' power at full load at TT with ``scripts/power_breakdown.py``, from the activity of
 a bench case in its load window on the Vt-recovered database. Release 1.1 gates the clocks of registers that load
 on few edges, and release 1.3 those of the anchor's lane stages and the configuration's shadow set and takes out
-registers that only carried rows (Rousay-CPR implementation, Power). The figures of release 1.3 come from the
+registers that only carried rows, and release 1.5 stitches the scan chains by clock gate and builds its hold
+buffers of delay cells (Rousay-CPR implementation, Power). Release 1.4's figures are release 1.3's. The figures of
+release 1.5 come from the power breakdown of seed 1, the released placement, and of the five placements (Power
+across five placements at 709 ps). The figures of release 1.3 come from the
 release run's ECO database (Release 1.3 run), those of release 1.2 from its release run's (Release 1.2 run), those
 of release 1.1 from run ``power_lanes`` (Power recovery for release 1.1), and those of release 1.0 from the
 breakdown of release 1.0 (Power breakdown of release 1.0). Until release 1.2.1 the breakdown timed the layout
@@ -374,15 +393,17 @@ without its wires, and the rows without wires are those figures; the rows with w
 from records "Power with extracted wires" and "Power with wires on release 1.2.1". The limits are 55.0 mW on the
 workload and 57.7 mW on qam64, with wires.
 
-==========================  ===========  ===========  ===========  =============  ===========
-power at TT, full load      release 1.0  release 1.1  release 1.2  release 1.2.1  release 1.3
-==========================  ===========  ===========  ===========  =============  ===========
-standard cells, workload    67.26 mW     54.44 mW     54.22 mW     -              -
-the same with wires         -            -            60.12 mW     59.98 mW       53.84 mW
-standard cells, qam64 case  69.75 mW     57.15 mW     56.89 mW     -              -
-the same with wires         -            -            63.02 mW     62.92 mW       57.50 mW
-nine register files         69.45 mW     69.45 mW     69.45 mW     69.45 mW       69.45 mW
-==========================  ===========  ===========  ===========  =============  ===========
+==========================  ===========  ===========  ===========  =============  ===========  ===========
+power at TT, full load      release 1.0  release 1.1  release 1.2  release 1.2.1  release 1.3  release 1.5
+==========================  ===========  ===========  ===========  =============  ===========  ===========
+standard cells, workload    67.26 mW     54.44 mW     54.22 mW     -              -            -
+the same with wires         -            -            60.12 mW     59.98 mW       53.84 mW     52.53 mW
+highest of five placements  -            -            -            -              -            53.06 mW
+standard cells, qam64 case  69.75 mW     57.15 mW     56.89 mW     -              -            -
+the same with wires         -            -            63.02 mW     62.92 mW       57.50 mW     56.20 mW
+highest of five placements  -            -            -            -              -            56.78 mW
+nine register files         69.45 mW     69.45 mW     69.45 mW     69.45 mW       69.45 mW     69.45 mW
+==========================  ===========  ===========  ===========  =============  ===========  ===========
 
 Sign-off's power check averages its own run of the whole workload case, idle rows included, on its own extraction,
 and counts each register file at its Liberty power plus 2.5 mW. Over the same window the breakdown's standard-cell
@@ -400,7 +421,7 @@ Speed grades
 ===================  ==========  ==================================  ==============================================
 rate                 clk_core    per slice                           release
 ===================  ==========  ==================================  ==============================================
-90 GBd               709 ps      8 symbols per cycle, 11.28 GSym/s   1.0 to 1.4 (1.3 and 1.4 are one layout)
+90 GBd               709 ps      8 symbols per cycle, 11.28 GSym/s   1.0 to 1.5 (1.3 and 1.4 are one layout)
 96 GBd               666 ps      8 symbols per cycle, 12.0 GSym/s    none: attempted in release 1.4, not closed
 ===================  ==========  ==================================  ==============================================
 
@@ -411,10 +432,10 @@ ended between 7.5 and 16.3 ps short. The paths that limit it are the feed-forwar
 30 ps of the period on a layout repaired for 709 ps, the anchor window's one-cycle sum and the configuration
 input (Rousay-CPR implementation, Timing budgets, and the run record "Where 666 ps fails").
 
-Release 1.4's Vt-recovered database at 709 ps is release 1.3's: 53.84 mW on the workload and 57.50 mW on qam64
-with wires (Release 1.4 run). The qam64 figure is 0.20 mW under its limit, and three other placements of the same
-netlist drew 0.12 to 0.39 mW more, two of them over the limit (Placement spread at 709 ps), so the margin rests on
-this placement, which the flow rebuilds exactly.
+Release 1.4's Vt-recovered database at 709 ps was release 1.3's: 53.84 mW on the workload and 57.50 mW on qam64
+with wires (Release 1.4 run), 0.20 mW under qam64's limit on that placement alone (Placement spread at 709 ps).
+Release 1.5 holds both limits over five placements, the highest drawing 53.06 and 56.78 mW (Power across five
+placements at 709 ps).
 
 Register files
 --------------
