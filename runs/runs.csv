@@ -49,3 +49,13 @@ scan_by_gate,2026-12-25,54cab34 with the chains stitched by clock gate (not kept
 scan_by_gate_2,2026-12-25,54cab34 with the chains stitched by clock gate and PLACE_SEED=2 (not kept),GDS and ECO; power with wires,4.97,0,11.84,,0,15440,87880
 scan_by_gate_3,2026-12-25,54cab34 with the chains stitched by clock gate and PLACE_SEED=3 (not kept),GDS and ECO; power with wires,4.48,0,11.62,,0,15461,88386
 release_1_4,2026-12-25,bd5b77a,GDS and ECO; whole sign-off cpr and cpr_eco with --release (PASS); views; drc draws 2 and 3; CI alone,9.07,0,11.15,,0,15643,90702
+stitch_by_gate_1,2026-12-25,604621b,GDS and ECO; power with wires,3.94,0,11.98,,0,15431,88384
+stitch_by_gate_2,2026-12-25,604621b with PLACE_SEED=2,GDS and ECO; power with wires,4.97,0,11.84,,0,15440,87880
+stitch_by_gate_3,2026-12-25,604621b with PLACE_SEED=3,GDS and ECO; power with wires,4.48,0,11.62,,0,15461,88386
+stitch_by_gate_4,2026-12-25,604621b with PLACE_SEED=4,GDS and ECO; power with wires,4.50,0,11.68,,0,15434,88194
+stitch_by_gate_5,2026-12-25,604621b with PLACE_SEED=5,routed; final timing failed,-2.54,-2.54,9.58,,0,15397,
+delay_cells_1,2026-12-25,9ab3ee7,GDS and ECO; power with wires,3.78,0,11.75,,0,15294,87056
+delay_cells_2,2026-12-25,9ab3ee7 with PLACE_SEED=2,GDS and ECO; power with wires,4.49,0,11.60,,0,15317,86885
+delay_cells_3,2026-12-25,9ab3ee7 with PLACE_SEED=3,GDS and ECO; power with wires,4.68,0,11.81,,0,15345,87370
+delay_cells_4,2026-12-25,9ab3ee7 with PLACE_SEED=4,GDS and ECO; power with wires,3.91,0,11.71,,0,15312,87119
+delay_cells_5,2026-12-25,9ab3ee7 with PLACE_SEED=5,GDS and ECO; power with wires,1.80,0,11.08,,0,15280,86928
