@@ -59,3 +59,5 @@ delay_cells_2,2026-12-25,9ab3ee7 with PLACE_SEED=2,GDS and ECO; power with wires
 delay_cells_3,2026-12-25,9ab3ee7 with PLACE_SEED=3,GDS and ECO; power with wires,4.68,0,11.81,,0,15345,87370
 delay_cells_4,2026-12-25,9ab3ee7 with PLACE_SEED=4,GDS and ECO; power with wires,3.91,0,11.71,,0,15312,87119
 delay_cells_5,2026-12-25,9ab3ee7 with PLACE_SEED=5,GDS and ECO; power with wires,1.80,0,11.08,,0,15280,86928
+record_1_5,2026-12-25,23fe735,GDS and ECO; whole sign-off cpr and cpr_eco with --record (PASS),3.78,0,11.75,,0,15294,87056
+release_1_5,2026-12-26,b4b9093,GDS and ECO; whole sign-off cpr and cpr_eco with --release (PASS); views; drc draws 2 and 3; CI alone,3.78,0,11.75,,0,15294,87056
