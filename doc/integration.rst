@@ -50,10 +50,10 @@ timing budgets. For integration it changed:
 - the register check of sign-off, which is open with a 'tool:' reason, the equivalence proof standing in (the
   README gives the item)
 
-The view figures in these notes come from the release 1.4 run (commit bd5b77a): ``make views``, ``make
+The view figures in these notes come from the release 1.5 run (commit b4b9093): ``make views``, ``make
 views-compare`` and ``make views-figures`` wrote the views and their figures from its Vt-recovered database, in the
-checkout of the run, and they are line for line those of the release 1.3 run, from the same database (Release 1.4
-run).
+checkout of the run (Release 1.5 run). The read-back's worst slacks were 4.2 ps setup and 23.8 ps hold at SS in func
+mode, and 11.6 ps hold at FF in both modes.
 
 Views
 -----
@@ -63,8 +63,8 @@ Views
 Views read-back). In run ``power_lanes``, writing and reading back every view took 144 s, the model comparison
 3.0 minutes and the figures 106 s, while another build shared the machine. Run ``outline_skew`` took about
 as long, in the release 1.2 run the three targets took 5.9 minutes together, in the release 1.2.1 run 9.4
-minutes, while a CI run shared the machine, in the release 1.3 run 5.2 minutes and in the release 1.4 run 4.9
-minutes. Each router session ran on 4 threads
+minutes, while a CI run shared the machine, in the release 1.3 run 5.2 minutes, in the release 1.4 run 4.9
+minutes and in the release 1.5 run 4.8 minutes. Each router session ran on 4 threads
 and each of the four read-back sessions on one.
 
 ========================  =========================================================================================
@@ -116,44 +116,44 @@ the clocks. The scan ports are timed in shift mode, where they have their budget
 The block column is timed with the constraints' 5% derates and the underated column without them. Each difference
 is the model less the block. Times are in ps.
 
-================  =====  ======  ==========  =====  =====  ==========  =========  ==========
-port              mode   corner  arc         model  block  difference  underated  difference
-================  =====  ======  ==========  =====  =====  ==========  =========  ==========
-eq_valid          func   SS      setup       5.5    5.4    +0.0        -3.7       +9.1
-eq_valid          func   SS      hold        148.7  148.7  +0.0        133.4      +15.3
-eq_valid          func   FF      setup       -2.1   -2.1   +0.0        -7.9       +5.8
-eq_valid          func   FF      hold        92.7   92.7   +0.0        83.6       +9.0
-dm_class[8]       func   SS      output max  451.8  474.4  -22.6       451.8      +0.0
-dm_class[8]       func   SS      output min  418.5  397.8  +20.7       418.8      -0.2
-dm_class[8]       func   FF      output max  239.2  251.0  -11.9       239.1      +0.1
-dm_class[8]       func   FF      output min  229.7  218.3  +11.4       229.8      +0.0
-cfg_in_valid      func   SS      setup       8.5    8.5    +0.0        -11.4      +19.8
-cfg_in_valid      func   SS      hold        166.4  166.4  +0.0        151.1      +15.3
-cfg_in_valid      func   FF      setup       -3.3   -3.3   +0.0        -14.9      +11.6
-cfg_in_valid      func   FF      hold        102.9  102.9  +0.0        93.9       +8.9
-cfg_out_data[29]  func   SS      output max  394.2  413.6  -19.5       393.9      +0.2
-cfg_out_data[29]  func   SS      output min  370.0  351.7  +18.3       370.3      -0.3
-cfg_out_data[29]  func   FF      output max  213.2  223.6  -10.4       212.9      +0.3
-cfg_out_data[29]  func   FF      output min  204.0  193.9  +10.1       204.1      -0.1
-scan_in[15]       shift  SS      setup       -7.2   -7.2   +0.0        -25.5      +18.3
-scan_in[15]       shift  SS      hold        111.4  111.4  -0.1        93.1       +18.3
-scan_in[15]       shift  FF      setup       -29.0  -29.1  +0.1        -39.4      +10.4
-scan_in[15]       shift  FF      hold        76.1   76.1   -0.1        65.6       +10.5
-scan_out[15]      shift  SS      output max  529.2  554.9  -25.7       528.5      +0.7
-scan_out[15]      shift  SS      output min  497.4  472.9  +24.5       497.8      -0.4
-scan_out[15]      shift  FF      output max  272.2  285.5  -13.3       271.9      +0.3
-scan_out[15]      shift  FF      output min  261.0  248.1  +12.9       261.2      -0.2
-================  =====  ======  ==========  =====  =====  ==========  =========  ==========
+=============  =====  ======  ==========  =====  =====  ==========  =========  ==========
+port           mode   corner  arc         model  block  difference  underated  difference
+=============  =====  ======  ==========  =====  =====  ==========  =========  ==========
+eq_valid       func   SS      setup       19.5   19.5   +0.0        9.0        +10.6
+eq_valid       func   SS      hold        149.7  149.7  +0.1        133.4      +16.3
+eq_valid       func   FF      setup       9.7    9.7    +0.0        3.2        +6.4
+eq_valid       func   FF      hold        93.8   93.8   +0.0        84.3       +9.5
+dm_data[21]    func   SS      output max  460.2  483.0  -22.8       460.0      +0.2
+dm_data[21]    func   SS      output min  419.5  398.7  +20.8       419.7      -0.2
+dm_data[21]    func   FF      output max  238.4  250.2  -11.8       238.3      +0.1
+dm_data[21]    func   FF      output min  228.2  216.9  +11.2       228.4      -0.2
+cfg_in_valid   func   SS      setup       10.6   10.6   +0.0        -10.0      +20.6
+cfg_in_valid   func   SS      hold        142.4  142.4  +0.1        125.0      +17.4
+cfg_in_valid   func   FF      setup       -2.6   -2.6   +0.0        -14.6      +12.1
+cfg_in_valid   func   FF      hold        90.9   90.9   +0.0        81.0       +9.9
+cfg_out_valid  func   SS      output max  414.8  435.5  -20.6       414.7      +0.1
+cfg_out_valid  func   SS      output min  395.3  375.6  +19.7       395.4      -0.1
+cfg_out_valid  func   FF      output max  222.8  233.8  -11.0       222.7      +0.1
+cfg_out_valid  func   FF      output min  213.4  202.8  +10.7       213.4      +0.0
+scan_in[14]    shift  SS      setup       23.6   23.6   +0.0        3.7        +19.9
+scan_in[14]    shift  SS      hold        73.5   73.4   +0.1        53.0       +20.5
+scan_in[14]    shift  FF      setup       -15.7  -15.6  -0.1        -26.7      +11.0
+scan_in[14]    shift  FF      hold        65.5   65.5   +0.0        54.3       +11.2
+scan_out[15]   shift  SS      output max  540.0  566.4  -26.5       539.5      +0.5
+scan_out[15]   shift  SS      output min  504.1  479.2  +24.9       504.4      -0.3
+scan_out[15]   shift  FF      output max  276.4  289.9  -13.5       276.1      +0.3
+scan_out[15]   shift  FF      output min  264.8  251.8  +13.1       265.0      -0.2
+=============  =====  ======  ==========  =====  =====  ==========  =========  ==========
 
-The table is the one that ``make views-compare`` wrote to ``build/views/compare.txt`` in the release 1.3 run.
-Each group's port is chosen anew for each set of views, so some differ from release 1.2.1's (cfg_out_data[29] for
-cfg_out_data[23], scan_in[15] for scan_in[14], scan_out[15] for scan_out[0]).
+The table is the one that ``make views-compare`` wrote to ``build/views/compare.txt`` in the release 1.5 run.
+Each group's port is chosen anew for each set of views, so some differ from release 1.3's (dm_data[21] for
+dm_class[8], cfg_out_valid for cfg_out_data[29], scan_in[14] for scan_in[15]).
 
 - The models' setup and hold include the block's derates and match the derated block within 0.1 ps at every port
   and corner. In the release 1.0 views the hold of cfg_in_valid was the exception, 6.2 ps (SS) and 2.9 ps (FF)
-  above the block's own worst path. In the 1.1, 1.2, 1.2.1 and 1.3 views it differs by 0.1 ps at most. We have not traced the
+  above the block's own worst path. In the 1.1 to 1.5 views it differs by 0.1 ps at most. We have not traced the
   cause of the old difference.
-- The models' clock-to-output carries no derate and matches the underated block within 0.7 ps. The 10 to 26 ps
+- The models' clock-to-output carries no derate and matches the underated block within 0.5 ps. The 10 to 26 ps
   between the model and the derated block is that derate, which the top adds.
 - The models are written in func mode, with scan_en held at 0, yet the scan ports' arcs match the shift-mode timing
   of the block.
@@ -209,21 +209,22 @@ ps.
 ======  =========  ======  =====  =====  ====================
 corner  registers  flops   min    max    largest off the mean
 ======  =========  ======  =====  =====  ====================
-SS      all flops  14,179  242.2  267.9  mean 256.3
-SS      eq_in      162     244.5  256.9  11.8
-SS      cfg_in     71      249.0  261.0  7.2
-SS      dm_out     186     247.9  255.7  8.4
-SS      cfg_out    34      249.7  259.4  6.6
-FF      all flops  14,179  133.2  156.8  mean 146.1
-FF      eq_in      162     138.5  146.2  7.6
-FF      cfg_in     71      141.0  149.0  5.1
-FF      dm_out     186     139.8  146.1  6.3
-FF      cfg_out    34      141.7  147.6  4.4
+SS      all flops  14,179  240.1  267.3  mean 252.4
+SS      eq_in      162     240.1  254.0  12.2
+SS      cfg_in     71      255.4  258.0  5.6
+SS      dm_out     186     256.2  261.2  8.8
+SS      cfg_out    34      249.8  255.5  3.1
+FF      all flops  14,179  134.4  155.2  mean 144.5
+FF      eq_in      162     136.4  146.1  8.1
+FF      cfg_in     71      145.6  147.7  3.2
+FF      dm_out     186     145.6  150.5  6.0
+FF      cfg_out    34      141.8  145.8  2.6
 ======  =========  ======  =====  =====  ====================
 
-These are the figures of ``make views-figures`` in the release 1.3 run. Sign-off's clock check counts the
+These are the figures of ``make views-figures`` in the release 1.5 run. Sign-off's clock check counts the
 registers at the scan ports as well, 477 port registers in all, and holds them within 5% of the period (35.45 ps)
-in func mode. Its figures for releases 1.3, 1.2.1 and 1.2 come from the release runs' sign-off of the frozen layout
+in func mode. It read 11.6 ps at SS on release 1.5's frozen and Vt-recovered layouts, and a clock skew over all
+flops of 26.7 ps (Release 1.5 run). Its figures for releases 1.3, 1.2.1 and 1.2 come from the release runs' sign-off of the frozen layout
 (the Vt-recovered layout of 1.3 read 11.31 ps at SS, and that of 1.2.1 13.25 ps), and those for release 1.1 from
 its whole sign-off run. Times are in ps.
 
@@ -242,9 +243,9 @@ line read register at a scan chain end, and in release 1.2 ``u_search_line.held_
 Sign-off's clock skew over all flops fell from 48.5 ps (release 1.1) to 32.6 ps (release 1.2), 30.9 ps
 (release 1.2.1) and 25.7 ps (release 1.3) at SS.
 
-The arrival at the reference pin of the SDC views is 256.2 ps at SS and 146.1 ps at FF. The timing models give the
-insertion delay from the pin, without a driver, as the clock tree paths of clk_core. At a clock slew of 20 ps they
-span 206.3 to 278.9 ps at SS and 121.1 to 169.1 ps at FF.
+The arrival at the reference pin of the SDC views is 252.5 ps at SS and 144.4 ps at FF in release 1.5 (256.2 and
+146.1 ps in release 1.3). The timing models give the insertion delay from the pin, without a driver, as the clock
+tree paths of clk_core. At a clock slew of 20 ps they span 206.2 to 272.4 ps at SS and 122.6 to 164.9 ps at FF.
 
 Interface timing
 ----------------
@@ -252,26 +253,26 @@ Interface timing
 The models' setup and hold are counted from the clock edge at the clk_core pin, and their clock-to-output from the
 same edge, at 20 ps slew on clock and data and 5 fF on the outputs besides the pin's own capacitance. Each group
 gives its worst pin. The block's own slack comes from the SDC views on the netlist and SPEF, with the budgets, the
-drivers and the 5% derate. These are the figures of ``make views-figures`` in the release 1.3 run, and all
+drivers and the 5% derate. These are the figures of ``make views-figures`` in the release 1.5 run, and all
 times are in ps.
 
 ======  =========  =====  =====  ==========  ==========  ===========  ==========
 corner  interface  setup  hold   output min  output max  setup slack  hold slack
 ======  =========  =====  =====  ==========  ==========  ===========  ==========
-SS      eq_in      5.5    163.9                          112.3        48.3
-SS      cfg_in     8.5    166.6                          22.5         50.2
-SS      dm_out                   354.8       451.8       137.7        119.4
-SS      cfg_out                  343.6       394.2       128.5        108.7
-FF      eq_in      -2.1   104.4                          245.6        15.9
-FF      cfg_in     -3.3   102.9                          147.4        19.7
-FF      dm_out                   196.2       239.2       263.2        52.0
-FF      cfg_out                  194.0       213.2       220.7        49.9
+SS      eq_in      19.5   159.8                          106.9        58.0
+SS      cfg_in     10.6   145.9                          23.1         70.2
+SS      dm_out                   358.7       460.2       126.8        125.5
+SS      cfg_out                  347.3       414.8       104.3        114.8
+FF      eq_in      9.7    103.6                          237.0        19.0
+FF      cfg_in     -2.6   96.3                           148.4        24.4
+FF      dm_out                   198.6       239.8       261.3        55.2
+FF      cfg_out                  197.7       222.8       209.2        54.5
 ======  =========  =====  =====  ==========  ==========  ===========  ==========
 
 The hold figures are large because the data reach the input flops long before the clock does. An input held until
 the mean arrival at the flops (the budget's minimum delay of 0) meets them at both corners. The tightest interface
-is the configuration input at SS, with 22.5 ps of setup slack against its 390 ps budget (35.6 ps in release
-1.2.1).
+is the configuration input at SS, with 23.1 ps of setup slack against its 390 ps budget (22.5 ps in release
+1.3 and 1.4, 35.6 ps in release 1.2.1).
 
 Reset
 -----
@@ -356,7 +357,9 @@ recovery), of which the register files took 67.1 mW. The release 1.2.1 run read 
 commit df93b0d and 105.7 mW after the Vt recovery. The release 1.3 run read 102.5 mW on the frozen layout of
 commit 6634c38 and 101.8 mW after the Vt recovery, of which the register files took 67.2 mW and the standard
 cells 34.6 mW (the sum of its ``power/instances.tsv``). The release 1.4 run read the same figures on the same
-layouts (commit bd5b77a). These runs average the workload run, its 900 idle rows included.
+layouts (commit bd5b77a). The release 1.5 run read 101.5 mW on the frozen layout of commit b4b9093 and 100.9 mW
+after the Vt recovery, of which the register files took 67.2 mW and the standard cells 33.7 mW. These runs average
+the workload run, its 900 idle rows included.
 
 Static IR drop may be at most 2.5% of the supply on each rail, and the drops of the block and the chip grid add.
 The block's own share, fed ideally over its M9 pins, is:
@@ -364,14 +367,16 @@ The block's own share, fed ideally over its M9 pins, is:
 ====  ===============  =========================================  ========================
 rail  drop             worst point                                run
 ====  ===============  =========================================  ========================
-VDD   1.27% (8.87 mV)  the root buffer behind the derotator's     release 1.3 and 1.4 runs
-                       input gate (136.03, 14.85)
-VSS   1.22% (8.56 mV)  an inverter beside it (135.68, 15.12)      release 1.3 and 1.4 runs
+VDD   0.98% (6.83 mV)  a leaf buffer of a gated clock             release 1.5 run
+                       (147.37, 46.17)
+VSS   1.08% (7.59 mV)  a search line read register                release 1.5 run
+                       (136.27, 24.30)
 ====  ===============  =========================================  ========================
 
-That leaves the chip's grid 1.28% (8.9 mV) of the VSS rail and 1.23% (8.6 mV) of the VDD rail down to the
-block's M9 pins. The Vt-recovered database read 1.26% and 1.21% in the same run, since the recovery changes no
-wire and lowers leakage. Release 1.2.1 read 1.15% on VDD and 1.00% on VSS, at the first clock buffer behind the
+That leaves the chip's grid 1.42% (9.9 mV) of the VSS rail and 1.52% (10.7 mV) of the VDD rail down to the
+block's M9 pins. The Vt-recovered database read 0.96% and 1.07% in the same run, since the recovery changes no
+wire and lowers leakage. Releases 1.3 and 1.4 read 1.27% on VDD and 1.22% on VSS, at the root buffer behind the
+derotator's input gate and an inverter beside it. Release 1.2.1 read 1.15% on VDD and 1.00% on VSS, at the first clock buffer behind the
 search line's gate and a leaf buffer of the search array's gated clock; release 1.2 read 1.09% on VDD and 1.03% on
 VSS, release 1.1 read 1.61% on VDD and 1.91% on VSS (worst at the west input buffers), and
 release 1.0 1.61% and 1.60% (layout of commit c750c33).
