@@ -7,7 +7,50 @@ commit. The run's record stays in ``runs/``, and the newest release comes first.
 Release 1.5
 -----------
 
-Release 1.5 is in progress.
+Release 1.5 is commit b4b9093, the 1.41 GHz grade (clk_core at 709 ps, 90 GBd). Its record is
+``runs/release_1_5.rst``, and the power record ``runs/power_1_5.rst``.
+
+Release 1.5 is a power recovery in the flow alone, with release 1.4's RTL, netlist (79,628 synthesized cells),
+function, latency, ports, outline, macros, power grid and clock plan. It holds both power limits over five
+placements of the netlist, where release 1.4 held qam64's on its own placement only:
+
+- The scan chains are grouped by clock gate within each half-stripe (row P4 of release 1.2.1's power record). Over
+  seeds 1 to 4 this saved 0.10 to 0.38 mW on the workload and 0.17 to 0.40 mW on qam64, and took 2,300 to 2,800
+  cells off the layout.
+- Hold repair may take the kit's delay cells HB1xp67 to HB4xp67, which the flow otherwise keeps out (row H1 of the
+  release 1.5 power record, 1.66 mW of hold buffers on qam64). Over seeds 1 to 4 this saved 0.95 to 1.04 mW on the
+  workload and 0.89 to 0.99 mW on qam64, and seed 5, which had missed the flow's setup check by 2.54 ps, met it.
+- The highest of the five placements draws 53.06 mW on the workload and 56.78 mW on qam64 (seed 3), and the
+  released placement, seed 1, 52.53 and 56.20 mW.
+
+It also adds:
+
+- the case ``depths`` beside the locked twelve, with gaps of exactly the anchor and search lines' depths at the
+  shallowest and deepest settings, run by sign-off as a bench of its own and on the netlists by
+  ``scripts/netlist_cases.py``
+- the chain order in the views (``cpr_scan_chains.txt``), traced through the views' netlist and held to the flow's
+  report by ``scripts/scan_chains_view.py``
+- ``design.json`` in the stamps of every stage, since a scratch build synthesized at 666 ps had been taken as
+  current
+- ``SIGNOFF_FLAGS`` in place of ``SIGNOFF_RECORD``, and this document, which holds the history that the README
+  held
+
+The record was renewed first: ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 23fe735, the
+candidate, gave SIGNOFF PASS for ``cpr`` (28 passed) and ``cpr_eco`` (29 passed) in 88 minutes, and its
+``runs/signoff.csv`` was committed as b4b9093, which changes nothing else that sign-off reads. The release run was
+``make signoff SIGNOFF_FLAGS=--release`` and then ``make views views-compare views-figures`` in one clean clone of
+b4b9093. It gave **SIGNOFF PASS** for ``cpr`` (29 passed) and ``cpr_eco`` (30 passed) under the release bars, the
+check ``record`` passing on 22 of 22 figures of both against the renewed record. Every project check and the
+equivalence proof of both final netlists passed, and ``signoff/pending`` was empty. The signoff target took 97.4
+minutes and the views 4.8 minutes. Sign-off's drc check ran on two further draws of the release database, and the
+three draws passed with no judged marker and covered 112 of the die's 242 windows together.
+
+The review of release 1.4 (design review, Review of release 1.4, A1 to A3) and the review of the release 1.5 plan
+(B1 to B4) are answered there.
+
+The layout picture of the README was drawn again from the release run's ECO database. CI's command ``.ci/run``
+passed in 17.3 minutes (1,039 s) on a clean clone of the release commit b4b9093 with an empty home folder, after
+the release run (02:56 to 03:14 UTC), with only the editing of documents and a 7 s picture drawing beside it.
 
 Release 1.4
 -----------
@@ -265,19 +308,20 @@ Standard-cell power at full load at TT, from the workload's and the qam64 case's
 databases, is given by ``scripts/power_breakdown.py`` with the workload's window of ``make eco-checks``. Until
 release 1.2.1 the script timed the layout without its wires. The columns with wires come from the release runs' ECO
 databases or, for release 1.2.1, from a build whose ECO database is byte for byte the release run's
-(``runs/power_wires.rst``, ``runs/power_wires_1_2_1.rst``, ``runs/release_1_3.rst`` and ``runs/release_1_4.rst``).
+(``runs/power_wires.rst``, ``runs/power_wires_1_2_1.rst``, ``runs/release_1_3.rst``, ``runs/release_1_4.rst`` and
+``runs/power_1_5.rst``, whose seed 1 build rebuilt the release 1.5 run's ECO database byte for byte).
 All are at 709 ps:
 
-=========================  ===========  ===========  ===========  =============  ===========  ===========
-figure                     release 1.0  release 1.1  release 1.2  release 1.2.1  release 1.3  release 1.4
-=========================  ===========  ===========  ===========  =============  ===========  ===========
-workload, without wires    67.26 mW     54.44 mW     54.22 mW     -              -            -
-workload, with wires       -            -            60.12 mW     59.98 mW       53.84 mW     53.84 mW
-qam64 case, without wires  69.75 mW     57.15 mW     56.89 mW     -              -            -
-qam64 case, with wires     -            -            63.02 mW     62.92 mW       57.50 mW     57.50 mW
-register files (outside)   69.45 mW     69.45 mW     69.45 mW     69.45 mW       69.45 mW     69.45 mW
-synthesized cells          88,232       79,585       79,585       79,585         79,628       79,628
-=========================  ===========  ===========  ===========  =============  ===========  ===========
+=========================  ===========  ===========  ===========  =============  ===========  ===========  ===========
+figure                     release 1.0  release 1.1  release 1.2  release 1.2.1  release 1.3  release 1.4  release 1.5
+=========================  ===========  ===========  ===========  =============  ===========  ===========  ===========
+workload, without wires    67.26 mW     54.44 mW     54.22 mW     -              -            -            -
+workload, with wires       -            -            60.12 mW     59.98 mW       53.84 mW     53.84 mW     52.53 mW
+qam64 case, without wires  69.75 mW     57.15 mW     56.89 mW     -              -            -            -
+qam64 case, with wires     -            -            63.02 mW     62.92 mW       57.50 mW     57.50 mW     56.20 mW
+register files (outside)   69.45 mW     69.45 mW     69.45 mW     69.45 mW       69.45 mW     69.45 mW     69.45 mW
+synthesized cells          88,232       79,585       79,585       79,585         79,628       79,628       79,628
+=========================  ===========  ===========  ===========  =============  ===========  ===========  ===========
 
 Release 1.3's changes are listed here with the row of the release 1.2.1 table that each answers and what it saved
 with wires on a trial's routed layout before the Vt recovery (``runs/power_recovery_1_3.rst``):
@@ -290,7 +334,8 @@ with wires on a trial's routed layout before the Vt recovery (``runs/power_recov
 The register clock pins fell from 14.09 to 10.84 mW and the clock tree from 8.91 to 7.69 mW on the workload. Release
 1.4's database is release 1.3's. Four placements of its netlist span 0.40 mW on the workload and 0.39 mW on qam64
 (``runs/placement_spread.rst``). At 666 ps the same design drew 59.83 and 63.91 mW after its own Vt recovery,
-against that grade's 58.5 and 61.4 mW (``runs/where_666_fails.rst``).
+against that grade's 58.5 and 61.4 mW (``runs/where_666_fails.rst``). Release 1.5's five placements draw at most
+53.06 mW on the workload and 56.78 mW on qam64 (``runs/power_1_5.rst``).
 
 ``python3 scripts/power_breakdown.py --def build/eco/10_eco.def`` gives the power by unit and kind on a build.
 
@@ -299,8 +344,8 @@ Building an earlier release
 
 Every release builds from its own commit. Releases 1.0 and 1.1 are signed off against the limits committed with them
 (a die of at most 24,500 um2). ``signoff`` compares a checkout with the locked files beside it, which now hold the
-limits of releases 1.2 to 1.4. Releases 1.0 and 1.1 must therefore be checked out where no locked files lie beside
-them, and releases 1.2 to 1.4 where they do::
+limits of releases 1.2 to 1.5. Releases 1.0 and 1.1 must therefore be checked out where no locked files lie beside
+them, and releases 1.2 to 1.5 where they do::
 
     git worktree add /tmp/cpr-1.0 0f3aa5e       # release 1.0
     git worktree add /tmp/cpr-1.1 e075d4c       # release 1.1
@@ -308,6 +353,7 @@ them, and releases 1.2 to 1.4 where they do::
     git worktree add /tmp/cpr-1.2.1 df93b0d     # release 1.2.1, also beside the locked files
     git worktree add /tmp/cpr-1.3 6634c38       # release 1.3, also beside the locked files
     git worktree add /tmp/cpr-1.4 bd5b77a       # release 1.4, also beside the locked files
+    git worktree add /tmp/cpr-1.5 b4b9093       # release 1.5, also beside the locked files
     cd /tmp/cpr-1.1 && make signoff
 
 Up to release 1.4 the Makefile passes sign-off's run options in ``SIGNOFF_RECORD``, which later became
