@@ -290,7 +290,9 @@ cfg_in_ready may rise after t_r + 3. The constraints bound the wire from the pin
 Configuration chain
 -------------------
 
-Slices pass configuration packets along a chain, cfg_out of one slice to cfg_in of the next. A packet's header
+Slices pass configuration packets along a chain, cfg_out of one slice to cfg_in of the next. The last slice's
+cfg_out returns to the controller, which must take every word there: status replies, broadcasts and packets whose
+hop outran the chain. While the controller holds cfg_out_ready low, the chain backs up to slice 0. A packet's header
 holds a 5-bit hop count (bits 29 to 25), so one chain can address 32 slices. A slice applies a packet whose hop is
 0, or that is marked broadcast, and forwards every other packet with the hop reduced by 1. With cfg_out_ready
 high, a forwarded word is offered on cfg_out no later than the fourth edge after it was taken.

@@ -59,10 +59,14 @@ sender must hold a word and its valid until it transfers. The ends are registere
 cfg_out_valid and cfg_out_data come from flip-flops, and cfg_out_ready drives only the load enables of the output
 flip-flops, so a word offered on cfg_out stays until the edge at which cfg_out_ready is high. A skid buffer behind
 cfg_in takes one word per cycle while the decoder can move on, and cfg_in_ready falls when it is full. With
-cfg_out_ready held low, the block takes at most a few more words and then holds cfg_in_ready low. No word is lost
-or repeated. The words forwarded on cfg_out come in the order received, at least two cycles after they were taken. With
-cfg_out_ready high and no earlier word waiting, a forwarded word is offered on cfg_out no later than the fourth edge
-after it transferred on cfg_in. The exact delay within that bound is not part of the interface.
+cfg_out_ready held low, words that leave nothing on cfg_out go on being taken and consumed until the output queue
+is full; at most six words that are forwarded or answered here are taken and wait for cfg_out before cfg_in_ready
+falls. No word is lost or repeated. The words forwarded on cfg_out come in the order received, at least two cycles
+after they were taken. With cfg_out_ready high and no earlier word waiting, a forwarded word is offered on cfg_out
+no later than the fourth edge after it transferred on cfg_in. A status reply's header keeps the same bound from
+the request's header, and its payload word follows it. A word behind a waiting word is offered no later than the
+edge after that word transfers on cfg_out, where that is later. The exact delay within these bounds is not part of
+the interface.
 
 Packets
 -------
@@ -131,8 +135,9 @@ address    name        bits      field                                          
 0x20+s     SLOT s      4:3       pilot symbol q, the quadrant of the point      0
 =========  ==========  ========  =============================================  ========
 
-Other bits are ignored. A write to any other address is ignored and sets an error bit. Pilot symbol q stands for
-the point (1 + j) j^q / sqrt(2), in quadrant q.
+Other bits are ignored. A payload word written to any other address is ignored and sets status bit 1, so a
+write packet without payload words sets no bit. Pilot symbol q stands for the point (1 + j) j^q / sqrt(2), in
+quadrant q.
 
 The status register, returned by a status request:
 
@@ -140,7 +145,7 @@ The status register, returned by a status request:
 bit    meaning
 =====  ==============================================================
 0      an apply was rejected because the shadow set was illegal
-1      a write reached an unmapped address
+1      a payload word was written to an unmapped address
 2      a packet was cut short by a new header
 3      a payload word arrived with no packet open
 4      a packet with a reserved opcode was addressed here

@@ -115,10 +115,14 @@ window holds a valid QPSK lane:
 
 The new low 10 bits therefore equal r4, and the top two bits take the carry or borrow. The loop closes in one
 cycle in this form (a 10-bit compare and borrow, a 2-bit add and the slip-offset mux). Rows whose window holds no
-valid QPSK lane keep U. U and F are 0 after reset and after every configuration change.
+valid QPSK lane keep U.
 
 The unwrap also keeps a flag A(c), set once any window up to row c since reset or the last restart has held a valid
 QPSK lane. The interpolator uses it to avoid interpolating from the reset value of U.
+
+Let c0 be the first row taken after reset, or the restart row. U and F are 0 and A is clear up to row
+c0 - M - 1. The rows before c0 count as bubbles, and the anchors of rows c0 - M to c0 - 1, whose windows reach
+c0, are taken as for any row, so U(c0 - 1) and A(c0 - 1) can already hold the phase of rows from c0 on.
 
 The phase used for row c is U(c) + 1024 F(c) mod 4096. F(c) is the value of the F register when row c's anchor is
 taken, and the row carries it as its quadrant tag. The slip corrector sets F (see Slip corrector).
