@@ -1,7 +1,7 @@
 # CLOCK
 # The period is set in one place, the first clock of design.json (period_ns), which sign-off, the testbench
 # runs, the flow, the views and the power and measure scripts all read; it is found beside this file's folder.
-# Release 1.4 is the 666 ps (1.50 GHz) grade; release 1.3 is the 709 ps (1.41 GHz) grade.
+# The block is released at 709 ps, the 1.41 GHz grade.
 set design_file [open [file join [file dirname [file dirname [file normalize [info script]]]] design.json]]
 set design_text [read $design_file]
 close $design_file

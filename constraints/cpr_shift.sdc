@@ -4,9 +4,12 @@ set_clock_uncertainty -setup 21 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # MODE
-# Hold scan_en high so that every scan mux takes its chain input and every clock gate stays open.
-# The functional paths are timed in the func mode.
-set_case_analysis 1 [get_ports scan_en]
+# No case analysis: scan_en is an input with its own budget (SCAN ENABLE below). The timer passes no rising edge
+# through the kit's clock gates while their test pin is held at 1, so a case of 1 on scan_en would leave every
+# gated register unclocked; with scan_en free every gate passes the clock, every register is clocked, and
+# scan_en is timed, setup and hold, into every scan flop's SE pin and every clock gate's test pin. The scan
+# muxes' functional inputs and the gates' enables are then timed at the shift period as well, which the func
+# mode times at the functional period.
 
 # DERATES
 set_timing_derate -early 0.95
@@ -44,6 +47,12 @@ set_input_delay {*}$outside -max 3000 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# SCAN ENABLE
+# scan_en switches between shift and capture with the scan ports' budget: it may settle up to 3,000 ps after the
+# mean clock arrival and changes no earlier than that arrival.
+set_input_delay {*}$outside -max 3000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # RESET
 # rst_n is asynchronous at the pin and enters the two-flop synchronizer in cpr_sync. The bound keeps the wire

@@ -35,25 +35,17 @@ proc set_layers {} {
   set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 }
 
-# The flow times with scan_en free, so that the shift paths get hold repair at the functional period.
-# The func and shift modes of sign-off hold it by case analysis.
-# The final check of the shift mode times scan_en into the clock gates' test pins as an input with no delay, and
-# the repair sees the same input, so that hold repair also covers the gates deep in a unit's tree (their clock
-# arrives up to 135 ps late). The scan flops' SE pins are held by case analysis in both modes of sign-off and in
-# the final check, so their hold from scan_en is not repaired: this exception is the flow's own and none of
-# sign-off's constraints carries it.
+# The flow times at the functional period with scan_en free, as an input that changes no earlier than the mean
+# clock arrival, the minimum of its budget in the shift mode. Hold repair therefore covers the shift paths and
+# scan_en's paths into every scan flop's SE pin and every clock gate's test pin as the shift mode of sign-off
+# times them, and setup holds scan_en to the functional period, far inside its shift budget.
 # After the tree the port budgets count from the mean arrival at the registers, so the constraints are read
 # again with the clocks propagated.
 proc read_constraints {} {
   global sdc_file clock_tree_built
   read_sdc $sdc_file
   unset_case_analysis [get_ports scan_en]
-  set_input_delay 0 -clock [get_clocks clk_core] [get_ports scan_en]
-  set scan_flops [get_cells -quiet -filter "ref_name =~ SDF*"]
-  if {[llength $scan_flops]} {
-    set_false_path -hold -from [get_ports scan_en] \
-      -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
-  }
+  set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports scan_en]
   if {$clock_tree_built} {
     set_propagated_clock [all_clocks]
   }

@@ -23,14 +23,6 @@ foreach {mode sdc} $final_modes {
   read_sdc -mode $mode $sdc
   set_mode $mode
   set_propagated_clock [all_clocks]
-  # The timer passes no rising edge through the kit's clock gates while their test pin is held at 1, which
-  # would leave every gated register unclocked in shift mode. The case on scan_en is therefore moved to the
-  # scan flops' SE pins, which still holds every chain in shift, and the gates see scan_en as an input.
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
-    set_input_delay 0 -clock [get_clocks clk_core] [get_ports scan_en]
-  }
   set first [expr {![dict size $scenes]}]
   foreach corner {ss ff} {
     if {$first} {

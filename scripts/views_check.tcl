@@ -32,19 +32,6 @@ read_spef $views_dir/${design}_$corner.spef
 read_sdc $views_dir/${design}_$mode.sdc
 
 # UNCONSTRAINED
-# The timer passes no rising edge through the kit's clock gates while scan_en holds their test pin at 1,
-# because their only conditional arcs are falling ones and a true condition disables the rising arc. For the
-# shift mode the case is therefore moved from the scan_en port to the scan flops' SE pins, and scan_en is
-# timed as an input to the gates, which leaves them transparent and still holds every chain in shift.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables [lmap pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"]] {
-    if {[get_property $pin lib_pin_name] ne "SE"} continue
-    set pin
-  }]
-  set_case_analysis 1 $scan_enables
-  set_input_delay 0 -clock [get_clocks clk_core] [get_ports scan_en]
-}
 phase setup
 check_setup -verbose
 phase setup_done

@@ -31,18 +31,6 @@ close $text
 read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
 
-# The timer passes no rising edge through the kit's clock gates while scan_en holds their test pin at 1, so
-# in shift mode the case moves to the scan flops' SE pins, as in the views read-back.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables [lmap pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"]] {
-    if {[get_property $pin lib_pin_name] ne "SE"} continue
-    set pin
-  }]
-  set_case_analysis 1 $scan_enables
-  set_input_delay 0 -clock [get_clocks clk_core] [get_ports scan_en]
-}
-
 # MEASUREMENT
 # The model's arcs count from the clock edge at the clk_core pin and leave out the uncertainty, so the port
 # under test is timed from that edge with no delay outside, and the uncertainty is set to zero.
