@@ -129,6 +129,7 @@ fast-checks: $(BUILD_DIR)/$(DESIGN).gds
 	$(PYTHON) scripts/reset_x.py
 	$(PYTHON) scripts/reset_x.py --netlist $(FINAL_NETLIST)
 	$(PYTHON) scripts/scan_shift.py --def $(FINAL_DEF) --report $(BUILD_DIR)/reports/scan_chains.txt
+	$(PYTHON) scripts/mode_clocks.py --def $(FINAL_DEF)
 	$(PYTHON) scripts/netlist_cases.py --netlist $(BUILD_DIR)/1_synth.v --netlist $(FINAL_NETLIST) \
 	  $(addprefix --test ,$(MORE_CASES))
 

@@ -33,6 +33,7 @@ Vt mix              a netlist                                   SLVT at most 28%
 reset               RTL or a netlist                            no unknown control output          reset_x_rtl.tsv,
                                                                                                    reset_x_netlist.tsv
 scan shift          stitched layout or netlist, chain report    16 chains, within 10%, full scan   scan_shift.tsv
+mode clocks         layout with a clock tree, each mode's SDC   every register and gate clocked    mode_clocks.tsv
 idle power          layout or netlist, workload case            idle at most 15% of full load      idle_power.tsv
 layout measures     layout with a clock tree                    port registers within 30 ps        layout_measures.tsv
 ==================  ==========================================  =================================  ==============
@@ -86,6 +87,20 @@ Finally ``tb/scan_shift_tb.sv`` holds scan_en high and shifts a random pattern, 
 into all 16 chains at once. After edge k, scan_out[i] must equal the bit shifted in at edge k - N + 1, where N is the
 length of the chain, inverted when the traced path holds an odd number of inversions. Every ASAP7 scan flop has only
 an inverted output, so the parity of N usually decides. Each chain is compared for 256 edges beyond its length.
+
+Mode clocks
+~~~~~~~~~~~
+
+``scripts/mode_clocks.py --def LAYOUT`` reads the layout in one OpenROAD session for each sign-off mode (func and
+shift, or the modes given by ``--mode NAME=SDC``), with the mode's constraints and the clock tree propagated, and
+lists every clock pin of a register or register file and the clock and gated clock pins of every clock gate with
+the latest rising clock arrival there. It fails when any of those pins has no arrival, that is when no clock edge
+reaches it. A session that fails, a line it does not understand, an output cut off before its last line or a mode
+without a register stops the check with exit 2.
+
+The check stands in for a test that sign-off's timing does not make. Its constrained check reads check_setup, whose
+test for registers without a clock follows the clock network past case analysis: with scan_en held at 1 on its
+port, the kit's clock gates pass no rising edge, and check_setup still named no register without a clock.
 
 Idle power
 ~~~~~~~~~~
@@ -224,6 +239,8 @@ scan_report_wrong_order.txt        scan shift       fails against scan_good.v, t
 scan_report_synchronizer_last.txt  scan shift       fails against scan_good.v, a first stage ends a chain
 idle_busy/                         idle power       fails, the idle window lies inside the load window (100%)
 layout_skewed.v                    layout measures  fails, the west input register is 163 ps from the mean at SS
+mode_clocks_held.sdc               mode clocks      fails with ``--mode shift=``: 169 of 14,188 register clock pins and 42 of 252
+                                                    gate clock pins clocked (release 1.5 layout)
 =================================  ===============  ==============================================================
 
 ``gen_idle_busy.py`` writes ``idle_busy/``: the workload case with its idle window moved to the middle of the load
@@ -252,11 +269,10 @@ Warnings on the kit's own files are not judged. A missing view, or a session tha
 ends before its last step, gives 2. The logs and ``views_check.tsv``, which also records each session's worst setup
 and hold slack as measured figures, go to ``build/views/check/``.
 
-In shift mode the timer passes no rising edge through the kit's clock gates while scan_en holds their test pin at 1,
-because their only conditional arcs are falling ones and a true condition disables the unconditional rising arc.
-Every gated register would then look unclocked. For check_setup in that mode the case on scan_en is moved to the
-scan flops' SE pins, and scan_en is timed as an input to the gates. Sign-off times the shift mode with its own
-constraints.
+The timer passes no rising edge through the kit's clock gates while their test pin is held at 1, because their only
+conditional arcs are falling ones and a true condition disables the unconditional rising arc. The shift-mode SDC
+view therefore holds scan_en by no case analysis but gives it an input budget, as the shift-mode constraints do, and
+each session reads its mode's view as written.
 
 The first run of the check on the views found a real fault: the SDC views named the SS library of the port drivers,
 which the FF sessions could not find (STA-0115). The view script now writes the driver's cell without its library.
