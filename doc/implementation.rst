@@ -224,11 +224,11 @@ buffer against the skew between gated subtrees, and no such buffer switches with
 load. On the release placement this left 1,016 buffers on scan paths, against 3,799 when the chains were
 stitched by place alone. The two flops of the reset synchronizer stay together in one chain, and no chain ends on
 the synchronizer's first stage. The ASAP7 scan flop has only an inverted output, so every chain inverts at each stage. Every clock gate takes
-scan_en on its test pin, so shift mode opens them all. scan_en is buffered as a tree by repair. From release 1.3
-the repair times scan_en as an input with no delay, as the flow's final check of the shift mode does, with the scan
-flops' SE pins taken out of hold (both modes of sign-off hold them by case analysis). Hold repair then covers the
-test pins of the gates deep in a unit's tree, such as the anchor's lane gates below its unit gate, whose clock
-arrives up to 135 ps after the root; without it a trial missed the shift check's hold at FF by 30.6 ps there.
+scan_en on its test pin, so shift mode opens them all. scan_en is buffered as a tree by repair. The repair times
+scan_en as an input that changes no earlier than the mean clock arrival at the registers, the minimum of its budget
+in the shift mode, so hold repair covers its paths into every scan flop's SE pin and every gate's test pin as
+sign-off's shift mode times them, including the gates deep in a unit's tree, such as the anchor's lane gates below
+its unit gate. Its setup is held to the functional period, far inside the shift budget of 3,000 ps.
 
 Vt
 --

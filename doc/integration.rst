@@ -156,7 +156,7 @@ dm_class[8], cfg_out_valid for cfg_out_data[29], scan_in[14] for scan_in[15]).
 - The models' clock-to-output carries no derate and matches the underated block within 0.5 ps. The 10 to 26 ps
   between the model and the derated block is that derate, which the top adds.
 - The models are written in func mode, with scan_en held at 0, yet the scan ports' arcs match the shift-mode timing
-  of the block.
+  of the block. They carry no arc for scan_en: its budget is in the shift-mode SDC view (Scan).
 
 On the release 1.0 views we also read the SS model in a scratch timing session of a small wrapper around the
 block, with clocks propagated and the top's 5% derates. The clock-to-output of scan_out[0] became 502.0 ps, the
@@ -189,7 +189,9 @@ north  cfg_in_valid, cfg_in_data[0] to [31]               M5     x 72.5 to 105.4
 north  cfg_in_ready                                       M5     x 106.4            390 ps output
 north  cfg_out_valid, cfg_out_data[0] to [31]             M5     x 107.4 to 140.3   390 ps output
 north  cfg_out_ready                                      M5     x 141.3            390 ps input
-south  rst_n, scan_en, scan_in[0] to [15]                 M5     x 52.6 to 81.1     see Reset and Scan
+south  rst_n, scan_en, scan_in[0] to [15]                 M5     x 52.6 to 81.1     scan_en, scan_in: 3,000 ps
+                                                                                    input in shift mode (Scan);
+                                                                                    rst_n: see Reset
 south  clk_core                                           M5     x 106.9            709 ps clock
 south  scan_out[0] to [15]                                M5     x 132.9 to 161.1   see Scan
 =====  =================================================  =====  =================  ==============================
@@ -341,7 +343,11 @@ output, so each chain inverts at every stage, and a bit reaches scan_out inverte
 position in the chain. scan_en is buffered as a tree inside the block.
 
 The scan ports keep a budget of 3,000 ps in shift mode, and 200 ps in functional mode, where they are idle but
-still wired to the chain ends.
+still wired to the chain ends. scan_en has the same budget in shift mode: it may settle up to 3,000 ps after the
+mean clock arrival at the flops and must change no earlier than that arrival (minimum input delay 0). The
+shift-mode constraints time it, setup and hold, into every scan flop's SE pin and every clock gate's test pin, and
+clock every register, and the shift-mode SDC view hands the budget over. In functional mode scan_en is held at 0
+and not timed.
 
 Supply
 ------
