@@ -93,8 +93,8 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
-modes = ["func"]
-reason = "rst_n is asynchronous at the pin and enters the two-flop synchronizer of cpr_sync"
+modes = ["func", "shift"]
+reason = "rst_n is asynchronous at the pin and enters the two-flop synchronizer of cpr_sync; the shift mode holds scan_en by no case analysis, so the synchronizer's functional input is live there too"
 
 # SCAN
 [[inserted]]
