@@ -221,7 +221,7 @@ down the east half, so both its ends lie near the scan pins on the south edge. F
 the flops are grouped by the clock gate that drives them, the groups ordered by their mean height and the flops of
 a group by their own. Neighbours in a chain then mostly share a gate, so the shift path between them needs no hold
 buffer against the skew between gated subtrees, and no such buffer switches with the functional data at full
-load. On the release placement this left 1,016 buffers on scan paths, against 3,799 when the chains were
+load. On the release 1.5 placement this left 1,016 buffers on scan paths, against 3,799 when the chains were
 stitched by place alone. The two flops of the reset synchronizer stay together in one chain, and no chain ends on
 the synchronizer's first stage. The ASAP7 scan flop has only an inverted output, so every chain inverts at each stage. Every clock gate takes
 scan_en on its test pin, so shift mode opens them all. scan_en is buffered as a tree by repair. The repair times

@@ -61,3 +61,10 @@ delay_cells_4,2026-12-25,9ab3ee7 with PLACE_SEED=4,GDS and ECO; power with wires
 delay_cells_5,2026-12-25,9ab3ee7 with PLACE_SEED=5,GDS and ECO; power with wires,1.80,0,11.08,,0,15280,86928
 record_1_5,2026-12-25,23fe735,GDS and ECO; whole sign-off cpr and cpr_eco with --record (PASS),3.78,0,11.75,,0,15294,87056
 release_1_5,2026-12-26,b4b9093,GDS and ECO; whole sign-off cpr and cpr_eco with --release (PASS); views; drc draws 2 and 3; CI alone,3.78,0,11.75,,0,15294,87056
+shift_budget_15,2026-12-26,77b0911 with the new shift constraints,release 1.5 layout rebuilt; sign-off timing of cpr_eco (PASS),3.78,0,11.75,,0,15294,87056
+shift_budget_1,2026-12-26,f7a8873,GDS and ECO; power with wires; sign-off timing of cpr and cpr_eco (PASS),5.85,0,11.83,,0,15451,88108
+shift_budget_2,2026-12-26,c55d2d1 with PLACE_SEED=2,GDS and ECO; power with wires,14.39,0,11.68,,0,15393,87781
+shift_budget_3,2026-12-26,c55d2d1 with PLACE_SEED=3,GDS and ECO; power with wires,8.90,0,11.82,,0,15374,87771
+shift_budget_4,2026-12-26,c55d2d1 with PLACE_SEED=4,GDS and ECO; power with wires,3.48,0,10.98,,0,15308,87385
+shift_budget_5,2026-12-26,c55d2d1 with PLACE_SEED=5,GDS and ECO; power with wires,5.13,0,11.74,,0,15330,87041
+record_1_6,2026-12-26,583c7db,GDS and ECO; whole sign-off cpr and cpr_eco with --record (FAIL: crossings in shift mode),5.85,0,11.83,,0,15451,88108
