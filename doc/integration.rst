@@ -7,11 +7,22 @@ inside and its supplies on M9 straps. Symbols enter on the west edge and leave o
 channel enters and leaves on the north edge, so slices can be chained north to north. What the ports do is in the
 interface notes (Rousay-CPR interface), and the arithmetic in the specification (Rousay-CPR specification).
 
-This is release 1.5, the 1.41 GHz grade (709 ps, 90 GBd). It is a power recovery of release 1.4 in the flow alone,
-with the same RTL, function, latency, ports, pin order, outline, macro placement, supply and timing budgets. Both
-power limits now hold over five placements of the same netlist, the highest drawing 53.06 mW on the workload and
-56.78 mW on qam64 at TT with wires, and the released placement 52.53 and 56.20 mW (Power). For integration it
-changes:
+This is release 1.6, the 1.41 GHz grade (709 ps, 90 GBd). It has release 1.5's RTL, netlist, function, latency,
+ports, pin order, outline, macro placement, supply and functional port budgets. Its shift mode clocks every
+register and times scan_en, and both power limits hold over five placements of the layout that follows from it,
+the highest drawing 53.08 mW on the workload and 56.81 mW on qam64 at TT with wires, and the released placement
+53.02 and 56.74 mW (Power). For integration it changes:
+
+- scan_en's budget in shift mode, 3,000 ps at most and 0 at least from the mean clock arrival at the flops, which
+  the shift-mode SDC view carries where it held scan_en at 1 (Ports, Scan)
+- the placement, the clock tree and the cells inside, since the flow's repair now times scan_en as the shift mode
+  does; the scan chains are stitched before that repair, and their order is release 1.5's flop for flop (Scan)
+- the clock arrivals, the timing models and the parasitics, from the new placement (Clock, Interface timing)
+
+Release 1.5 was a power recovery of release 1.4 in the flow alone, with the same RTL, function, latency, ports, pin
+order, outline, macro placement, supply and timing budgets. Both power limits held over five placements of the same
+netlist, the highest drawing 53.06 mW on the workload and 56.78 mW on qam64 at TT with wires. For integration it
+changed:
 
 - the order of the scan chains, now grouped by clock gate within each half-stripe, which the views carry in
   ``cpr_scan_chains.txt`` (Scan)
@@ -50,10 +61,10 @@ timing budgets. For integration it changed:
 - the register check of sign-off, which is open with a 'tool:' reason, the equivalence proof standing in (the
   README gives the item)
 
-The view figures in these notes come from the release 1.5 run (commit b4b9093): ``make views``, ``make
+The view figures in these notes come from the release 1.6 run (commit b7a3ef3): ``make views``, ``make
 views-compare`` and ``make views-figures`` wrote the views and their figures from its Vt-recovered database, in the
-checkout of the run (Release 1.5 run). The read-back's worst slacks were 4.2 ps setup and 23.8 ps hold at SS in func
-mode, and 11.6 ps hold at FF in both modes.
+checkout of the run (Release 1.6 run). The read-back's worst slacks were 5.0 ps setup and 24.8 ps hold at SS in func
+mode, and 11.3 ps hold at FF in both modes.
 
 Views
 -----
@@ -64,7 +75,8 @@ Views read-back). In run ``power_lanes``, writing and reading back every view to
 3.0 minutes and the figures 106 s, while another build shared the machine. Run ``outline_skew`` took about
 as long, in the release 1.2 run the three targets took 5.9 minutes together, in the release 1.2.1 run 9.4
 minutes, while a CI run shared the machine, in the release 1.3 run 5.2 minutes, in the release 1.4 run 4.9
-minutes and in the release 1.5 run 4.8 minutes. Each router session ran on 4 threads
+minutes, in the release 1.5 run 4.8 minutes and in the release 1.6 run 3.6 minutes. Each router session ran
+on 4 threads
 and each of the four read-back sessions on one.
 
 ========================  =========================================================================================
@@ -119,39 +131,40 @@ is the model less the block. Times are in ps.
 =============  =====  ======  ==========  =====  =====  ==========  =========  ==========
 port           mode   corner  arc         model  block  difference  underated  difference
 =============  =====  ======  ==========  =====  =====  ==========  =========  ==========
-eq_valid       func   SS      setup       19.5   19.5   +0.0        9.0        +10.6
-eq_valid       func   SS      hold        149.7  149.7  +0.1        133.4      +16.3
-eq_valid       func   FF      setup       9.7    9.7    +0.0        3.2        +6.4
-eq_valid       func   FF      hold        93.8   93.8   +0.0        84.3       +9.5
-dm_data[21]    func   SS      output max  460.2  483.0  -22.8       460.0      +0.2
-dm_data[21]    func   SS      output min  419.5  398.7  +20.8       419.7      -0.2
-dm_data[21]    func   FF      output max  238.4  250.2  -11.8       238.3      +0.1
-dm_data[21]    func   FF      output min  228.2  216.9  +11.2       228.4      -0.2
-cfg_in_valid   func   SS      setup       10.6   10.6   +0.0        -10.0      +20.6
-cfg_in_valid   func   SS      hold        142.4  142.4  +0.1        125.0      +17.4
-cfg_in_valid   func   FF      setup       -2.6   -2.6   +0.0        -14.6      +12.1
-cfg_in_valid   func   FF      hold        90.9   90.9   +0.0        81.0       +9.9
-cfg_out_valid  func   SS      output max  414.8  435.5  -20.6       414.7      +0.1
-cfg_out_valid  func   SS      output min  395.3  375.6  +19.7       395.4      -0.1
-cfg_out_valid  func   FF      output max  222.8  233.8  -11.0       222.7      +0.1
-cfg_out_valid  func   FF      output min  213.4  202.8  +10.7       213.4      +0.0
-scan_in[14]    shift  SS      setup       23.6   23.6   +0.0        3.7        +19.9
-scan_in[14]    shift  SS      hold        73.5   73.4   +0.1        53.0       +20.5
-scan_in[14]    shift  FF      setup       -15.7  -15.6  -0.1        -26.7      +11.0
-scan_in[14]    shift  FF      hold        65.5   65.5   +0.0        54.3       +11.2
-scan_out[15]   shift  SS      output max  540.0  566.4  -26.5       539.5      +0.5
-scan_out[15]   shift  SS      output min  504.1  479.2  +24.9       504.4      -0.3
-scan_out[15]   shift  FF      output max  276.4  289.9  -13.5       276.1      +0.3
-scan_out[15]   shift  FF      output min  264.8  251.8  +13.1       265.0      -0.2
+eq_valid       func   SS      setup       24.9   24.9   +0.0        14.1       +10.8
+eq_valid       func   SS      hold        153.0  153.0  +0.0        136.4      +16.6
+eq_valid       func   FF      setup       6.6    6.6    +0.0        -0.1       +6.7
+eq_valid       func   FF      hold        93.6   93.6   +0.0        83.9       +9.7
+dm_pilot[7]    func   SS      output max  453.4  476.1  -22.7       453.4      +0.0
+dm_pilot[7]    func   SS      output min  431.1  409.7  +21.4       431.3      -0.2
+dm_pilot[7]    func   FF      output max  238.9  250.7  -11.8       238.8      +0.1
+dm_pilot[7]    func   FF      output min  228.8  217.4  +11.4       228.8      +0.0
+cfg_out_ready  func   SS      setup       13.9   13.8   +0.0        -6.8       +20.7
+cfg_out_ready  func   SS      hold        159.0  159.0  +0.0        142.9      +16.2
+cfg_out_ready  func   FF      setup       -8.4   -8.7   +0.2        -19.8      +11.4
+cfg_out_ready  func   FF      hold        97.7   97.7   +0.0        88.6       +9.1
+cfg_out_valid  func   SS      output max  416.0  436.8  -20.8       416.0      +0.0
+cfg_out_valid  func   SS      output min  393.8  374.2  +19.6       393.9      -0.1
+cfg_out_valid  func   FF      output max  219.1  230.0  -10.8       219.0      +0.1
+cfg_out_valid  func   FF      output min  210.8  200.3  +10.5       210.8      +0.0
+scan_in[14]    shift  SS      setup       38.9   38.9   +0.0        18.0       +21.0
+scan_in[14]    shift  SS      hold        60.7   60.7   +0.0        39.1       +21.6
+scan_in[14]    shift  FF      setup       -7.2   -7.2   +0.0        -18.5      +11.3
+scan_in[14]    shift  FF      hold        56.9   56.9   +0.0        45.3       +11.5
+scan_out[1]    shift  SS      output max  590.1  619.5  -29.4       590.0      +0.1
+scan_out[1]    shift  SS      output min  563.7  535.7  +28.0       563.9      -0.2
+scan_out[1]    shift  FF      output max  305.3  320.3  -15.1       305.1      +0.2
+scan_out[1]    shift  FF      output min  296.3  281.4  +14.8       296.2      +0.0
 =============  =====  ======  ==========  =====  =====  ==========  =========  ==========
 
-The table is the one that ``make views-compare`` wrote to ``build/views/compare.txt`` in the release 1.5 run.
-Each group's port is chosen anew for each set of views, so some differ from release 1.3's (dm_data[21] for
-dm_class[8], cfg_out_valid for cfg_out_data[29], scan_in[14] for scan_in[15]).
+The table is the one that ``make views-compare`` wrote to ``build/views/compare.txt`` in the release 1.6 run.
+Each group's port is chosen anew for each set of views, so some differ from release 1.5's (dm_pilot[7] for
+dm_data[21], cfg_out_ready for cfg_in_valid, scan_out[1] for scan_out[15]).
 
-- The models' setup and hold include the block's derates and match the derated block within 0.1 ps at every port
-  and corner. In the release 1.0 views the hold of cfg_in_valid was the exception, 6.2 ps (SS) and 2.9 ps (FF)
-  above the block's own worst path. In the 1.1 to 1.5 views it differs by 0.1 ps at most. We have not traced the
+- The models' setup and hold include the block's derates and match the derated block within 0.2 ps at every port
+  and corner, the 0.2 ps being cfg_out_ready's setup at FF. In the release 1.0 views the hold of cfg_in_valid was
+  the exception, 6.2 ps (SS) and 2.9 ps (FF) above the block's own worst path. In the 1.1 to 1.5 views it differs
+  by 0.1 ps at most. We have not traced the
   cause of the old difference.
 - The models' clock-to-output carries no derate and matches the underated block within 0.5 ps. The 10 to 26 ps
   between the model and the derated block is that derate, which the top adds.
@@ -211,22 +224,23 @@ ps.
 ======  =========  ======  =====  =====  ====================
 corner  registers  flops   min    max    largest off the mean
 ======  =========  ======  =====  =====  ====================
-SS      all flops  14,179  240.1  267.3  mean 252.4
-SS      eq_in      162     240.1  254.0  12.2
-SS      cfg_in     71      255.4  258.0  5.6
-SS      dm_out     186     256.2  261.2  8.8
-SS      cfg_out    34      249.8  255.5  3.1
-FF      all flops  14,179  134.4  155.2  mean 144.5
-FF      eq_in      162     136.4  146.1  8.1
-FF      cfg_in     71      145.6  147.7  3.2
-FF      dm_out     186     145.6  150.5  6.0
-FF      cfg_out    34      141.8  145.8  2.6
+SS      all flops  14,179  244.5  272.7  mean 256.0
+SS      eq_in      162     248.2  261.4  7.8
+SS      cfg_in     71      252.2  262.3  6.3
+SS      dm_out     186     259.0  265.2  9.2
+SS      cfg_out    34      248.7  262.3  7.3
+FF      all flops  14,179  136.9  157.2  mean 145.7
+FF      eq_in      162     140.3  150.2  5.3
+FF      cfg_in     71      141.7  148.6  4.0
+FF      dm_out     186     146.8  152.3  6.7
+FF      cfg_out    34      139.7  148.6  5.9
 ======  =========  ======  =====  =====  ====================
 
-These are the figures of ``make views-figures`` in the release 1.5 run. Sign-off's clock check counts the
-registers at the scan ports as well, 477 port registers in all, and holds them within 5% of the period (35.45 ps)
-in func mode. It read 11.6 ps at SS on release 1.5's frozen and Vt-recovered layouts, and a clock skew over all
-flops of 26.7 ps (Release 1.5 run). Its figures for releases 1.3, 1.2.1 and 1.2 come from the release runs' sign-off of the frozen layout
+These are the figures of ``make views-figures`` in the release 1.6 run. Sign-off's clock check counts the
+registers at the scan ports as well, 478 port registers in all, and holds them within 5% of the period (35.45 ps)
+in func mode. It read 11.2 ps at SS on release 1.6's frozen and Vt-recovered layouts, and a clock skew over all
+flops of 27.5 ps (Release 1.6 run); release 1.5 read 11.6 and 26.7 ps. In shift mode scan_en reaches every flop,
+so all 14,179 are port registers there, held within 5% of 10 ns (500 ps); they read 16.2 ps at SS. Its figures for releases 1.3, 1.2.1 and 1.2 come from the release runs' sign-off of the frozen layout
 (the Vt-recovered layout of 1.3 read 11.31 ps at SS, and that of 1.2.1 13.25 ps), and those for release 1.1 from
 its whole sign-off run. Times are in ps.
 
@@ -245,9 +259,9 @@ line read register at a scan chain end, and in release 1.2 ``u_search_line.held_
 Sign-off's clock skew over all flops fell from 48.5 ps (release 1.1) to 32.6 ps (release 1.2), 30.9 ps
 (release 1.2.1) and 25.7 ps (release 1.3) at SS.
 
-The arrival at the reference pin of the SDC views is 252.5 ps at SS and 144.4 ps at FF in release 1.5 (256.2 and
-146.1 ps in release 1.3). The timing models give the insertion delay from the pin, without a driver, as the clock
-tree paths of clk_core. At a clock slew of 20 ps they span 206.2 to 272.4 ps at SS and 122.6 to 164.9 ps at FF.
+The arrival at the reference pin of the SDC views is 256.0 ps at SS and 145.7 ps at FF in release 1.6 (252.5 and
+144.4 ps in release 1.5). The timing models give the insertion delay from the pin, without a driver, as the clock
+tree paths of clk_core. At a clock slew of 20 ps they span 210.3 to 286.5 ps at SS and 124.8 to 172.4 ps at FF.
 
 Interface timing
 ----------------
@@ -255,26 +269,26 @@ Interface timing
 The models' setup and hold are counted from the clock edge at the clk_core pin, and their clock-to-output from the
 same edge, at 20 ps slew on clock and data and 5 fF on the outputs besides the pin's own capacitance. Each group
 gives its worst pin. The block's own slack comes from the SDC views on the netlist and SPEF, with the budgets, the
-drivers and the 5% derate. These are the figures of ``make views-figures`` in the release 1.5 run, and all
+drivers and the 5% derate. These are the figures of ``make views-figures`` in the release 1.6 run, and all
 times are in ps.
 
 ======  =========  =====  =====  ==========  ==========  ===========  ==========
 corner  interface  setup  hold   output min  output max  setup slack  hold slack
 ======  =========  =====  =====  ==========  ==========  ===========  ==========
-SS      eq_in      19.5   159.8                          106.9        58.0
-SS      cfg_in     10.6   145.9                          23.1         70.2
-SS      dm_out                   358.7       460.2       126.8        125.5
-SS      cfg_out                  347.3       414.8       104.3        114.8
-FF      eq_in      9.7    103.6                          237.0        19.0
-FF      cfg_in     -2.6   96.3                           148.4        24.4
-FF      dm_out                   198.6       239.8       261.3        55.2
-FF      cfg_out                  197.7       222.8       209.2        54.5
+SS      eq_in      24.9   153.0                          89.2         65.7
+SS      cfg_in     13.9   159.0                          9.1          58.1
+SS      dm_out                   359.9       453.4       138.3        125.0
+SS      cfg_out                  358.8       416.0       107.6        123.9
+FF      eq_in      6.6    100.4                          236.0        20.8
+FF      cfg_in     -2.6   98.6                           147.2        23.8
+FF      dm_out                   198.7       238.9       263.9        54.9
+FF      cfg_out                  196.5       219.1       214.7        52.7
 ======  =========  =====  =====  ==========  ==========  ===========  ==========
 
 The hold figures are large because the data reach the input flops long before the clock does. An input held until
 the mean arrival at the flops (the budget's minimum delay of 0) meets them at both corners. The tightest interface
-is the configuration input at SS, with 23.1 ps of setup slack against its 390 ps budget (22.5 ps in release
-1.3 and 1.4, 35.6 ps in release 1.2.1).
+is the configuration input at SS, with 9.1 ps of setup slack against its 390 ps budget (23.1 ps in release 1.5,
+22.5 ps in release 1.3 and 1.4, 35.6 ps in release 1.2.1).
 
 Reset
 -----
@@ -366,8 +380,9 @@ commit df93b0d and 105.7 mW after the Vt recovery. The release 1.3 run read 102.
 commit 6634c38 and 101.8 mW after the Vt recovery, of which the register files took 67.2 mW and the standard
 cells 34.6 mW (the sum of its ``power/instances.tsv``). The release 1.4 run read the same figures on the same
 layouts (commit bd5b77a). The release 1.5 run read 101.5 mW on the frozen layout of commit b4b9093 and 100.9 mW
-after the Vt recovery, of which the register files took 67.2 mW and the standard cells 33.7 mW. These runs average
-the workload run, its 900 idle rows included.
+after the Vt recovery, of which the register files took 67.2 mW and the standard cells 33.7 mW. The release 1.6
+run read 102.2 mW on the frozen layout of commit b7a3ef3 and 101.2 mW after the Vt recovery, of which the register
+files took 67.2 mW and the standard cells 34.0 mW. These runs average the workload run, its 900 idle rows included.
 
 Static IR drop may be at most 2.5% of the supply on each rail, and the drops of the block and the chip grid add.
 The block's own share, fed ideally over its M9 pins, is:
@@ -375,15 +390,15 @@ The block's own share, fed ideally over its M9 pins, is:
 ====  ===============  =========================================  ========================
 rail  drop             worst point                                run
 ====  ===============  =========================================  ========================
-VDD   0.98% (6.83 mV)  a leaf buffer of a gated clock             release 1.5 run
-                       (147.37, 46.17)
-VSS   1.08% (7.59 mV)  a search line read register                release 1.5 run
-                       (136.27, 24.30)
+VDD   1.29% (9.03 mV)  the root buffer of the search line's       release 1.6 run
+                       gated clock (136.03, 25.65)
+VSS   1.18% (8.25 mV)  the same buffer (136.03, 25.38)            release 1.6 run
 ====  ===============  =========================================  ========================
 
-That leaves the chip's grid 1.42% (9.9 mV) of the VSS rail and 1.52% (10.7 mV) of the VDD rail down to the
-block's M9 pins. The Vt-recovered database read 0.96% and 1.07% in the same run, since the recovery changes no
-wire and lowers leakage. Releases 1.3 and 1.4 read 1.27% on VDD and 1.22% on VSS, at the root buffer behind the
+That leaves the chip's grid 1.21% (8.5 mV) of the VDD rail and 1.32% (9.2 mV) of the VSS rail down to the
+block's M9 pins. The Vt-recovered database read 1.26% and 1.15% in the same run, since the recovery changes no
+wire and lowers leakage. Release 1.5 read 0.98% on VDD and 1.08% on VSS, at a leaf buffer of a gated clock and a
+search line read register. Releases 1.3 and 1.4 read 1.27% on VDD and 1.22% on VSS, at the root buffer behind the
 derotator's input gate and an inverter beside it. Release 1.2.1 read 1.15% on VDD and 1.00% on VSS, at the first clock buffer behind the
 search line's gate and a leaf buffer of the search array's gated clock; release 1.2 read 1.09% on VDD and 1.03% on
 VSS, release 1.1 read 1.61% on VDD and 1.91% on VSS (worst at the west input buffers), and
@@ -398,7 +413,8 @@ on few edges, and release 1.3 those of the anchor's lane stages and the configur
 registers that only carried rows, and release 1.5 stitches the scan chains by clock gate and builds its hold
 buffers of delay cells (Rousay-CPR implementation, Power). Release 1.4's figures are release 1.3's. The figures of
 release 1.5 come from the power breakdown of seed 1, the released placement, and of the five placements (Power
-across five placements at 709 ps). The figures of release 1.3 come from the
+across five placements at 709 ps), and those of release 1.6 likewise from its own flow's five placements (Power
+across five placements, release 1.6 flow). The figures of release 1.3 come from the
 release run's ECO database (Release 1.3 run), those of release 1.2 from its release run's (Release 1.2 run), those
 of release 1.1 from run ``power_lanes`` (Power recovery for release 1.1), and those of release 1.0 from the
 breakdown of release 1.0 (Power breakdown of release 1.0). Until release 1.2.1 the breakdown timed the layout
@@ -406,17 +422,17 @@ without its wires, and the rows without wires are those figures; the rows with w
 from records "Power with extracted wires" and "Power with wires on release 1.2.1". The limits are 55.0 mW on the
 workload and 57.7 mW on qam64, with wires.
 
-==========================  ===========  ===========  ===========  =============  ===========  ===========
-power at TT, full load      release 1.0  release 1.1  release 1.2  release 1.2.1  release 1.3  release 1.5
-==========================  ===========  ===========  ===========  =============  ===========  ===========
-standard cells, workload    67.26 mW     54.44 mW     54.22 mW     -              -            -
-the same with wires         -            -            60.12 mW     59.98 mW       53.84 mW     52.53 mW
-highest of five placements  -            -            -            -              -            53.06 mW
-standard cells, qam64 case  69.75 mW     57.15 mW     56.89 mW     -              -            -
-the same with wires         -            -            63.02 mW     62.92 mW       57.50 mW     56.20 mW
-highest of five placements  -            -            -            -              -            56.78 mW
-nine register files         69.45 mW     69.45 mW     69.45 mW     69.45 mW       69.45 mW     69.45 mW
-==========================  ===========  ===========  ===========  =============  ===========  ===========
+==========================  ===========  ===========  ===========  =============  ===========  ===========  ===========
+power at TT, full load      release 1.0  release 1.1  release 1.2  release 1.2.1  release 1.3  release 1.5  release 1.6
+==========================  ===========  ===========  ===========  =============  ===========  ===========  ===========
+standard cells, workload    67.26 mW     54.44 mW     54.22 mW     -              -            -            -
+the same with wires         -            -            60.12 mW     59.98 mW       53.84 mW     52.53 mW     53.02 mW
+highest of five placements  -            -            -            -              -            53.06 mW     53.08 mW
+standard cells, qam64 case  69.75 mW     57.15 mW     56.89 mW     -              -            -            -
+the same with wires         -            -            63.02 mW     62.92 mW       57.50 mW     56.20 mW     56.74 mW
+highest of five placements  -            -            -            -              -            56.78 mW     56.81 mW
+nine register files         69.45 mW     69.45 mW     69.45 mW     69.45 mW       69.45 mW     69.45 mW     69.45 mW
+==========================  ===========  ===========  ===========  =============  ===========  ===========  ===========
 
 Sign-off's power check averages its own run of the whole workload case, idle rows included, on its own extraction,
 and counts each register file at its Liberty power plus 2.5 mW. Over the same window the breakdown's standard-cell
@@ -434,7 +450,7 @@ Speed grades
 ===================  ==========  ==================================  ==============================================
 rate                 clk_core    per slice                           release
 ===================  ==========  ==================================  ==============================================
-90 GBd               709 ps      8 symbols per cycle, 11.28 GSym/s   1.0 to 1.5 (1.3 and 1.4 are one layout)
+90 GBd               709 ps      8 symbols per cycle, 11.28 GSym/s   1.0 to 1.6 (1.3 and 1.4 are one layout)
 96 GBd               666 ps      8 symbols per cycle, 12.0 GSym/s    none: attempted in release 1.4, not closed
 ===================  ==========  ==================================  ==============================================
 
@@ -447,8 +463,9 @@ input (Rousay-CPR implementation, Timing budgets, and the run record "Where 666 
 
 Release 1.4's Vt-recovered database at 709 ps was release 1.3's: 53.84 mW on the workload and 57.50 mW on qam64
 with wires (Release 1.4 run), 0.20 mW under qam64's limit on that placement alone (Placement spread at 709 ps).
-Release 1.5 holds both limits over five placements, the highest drawing 53.06 and 56.78 mW (Power across five
-placements at 709 ps).
+Release 1.5 held both limits over five placements, the highest drawing 53.06 and 56.78 mW (Power across five
+placements at 709 ps), and release 1.6 holds them over five placements of its flow, the highest drawing 53.08 and
+56.81 mW (Power across five placements, release 1.6 flow).
 
 Register files
 --------------
