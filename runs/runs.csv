@@ -68,3 +68,4 @@ shift_budget_3,2026-12-26,c55d2d1 with PLACE_SEED=3,GDS and ECO; power with wire
 shift_budget_4,2026-12-26,c55d2d1 with PLACE_SEED=4,GDS and ECO; power with wires,3.48,0,10.98,,0,15308,87385
 shift_budget_5,2026-12-26,c55d2d1 with PLACE_SEED=5,GDS and ECO; power with wires,5.13,0,11.74,,0,15330,87041
 record_1_6,2026-12-26,583c7db,GDS and ECO; whole sign-off cpr and cpr_eco with --record (FAIL: crossings in shift mode),5.85,0,11.83,,0,15451,88108
+release_1_6,2026-12-26,b7a3ef3,GDS and ECO; whole sign-off cpr and cpr_eco with --release (PASS); views; drc draws 2 and 3; CI alone,5.85,0,11.83,,0,15451,88108
