@@ -4,6 +4,48 @@ Release notes
 Every release of Rousay-CPR is one commit of main, judged by a whole sign-off run in a clean clone of that
 commit. The run's record stays in ``runs/``, and the newest release comes first.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit b7a3ef3, the 1.41 GHz grade (clk_core at 709 ps, 90 GBd). Its record is
+``runs/release_1_6.rst``, with ``runs/shift_mode_clocks.rst`` for the shift mode and ``runs/power_1_6.rst`` for
+the five placements.
+
+Release 1.6 keeps release 1.5's RTL, netlist (79,628 synthesized cells), function, latency, ports, outline, macros,
+power grid, clock plan and scan chain order, and changes how the shift mode is timed:
+
+- The shift-mode constraints give scan_en a budget (3,000 ps at most, 0 at least, from the mean clock arrival) in
+  place of a case of 1 on its port, under which the kit's clock gates passed no clock. Sign-off, the ECO, the
+  flow's final stage and the views now clock all 14,188 register clock pins in shift mode, where 169 were clocked
+  before, and time scan_en, setup and hold, into the 14,179 scan flops' SE pins and the 252 clock gates' test
+  pins. The shift-mode SDC view hands the budget over, and the integration notes state it.
+- The flow's repair times scan_en as an input at the mean clock arrival, with its hold into the SE pins repaired,
+  so the placement is new. Over five placements of the new flow the highest draws 53.08 mW on the workload and
+  56.81 mW on qam64, and the released placement 53.02 and 56.74 mW.
+- ``scripts/mode_clocks.py``, in ``make fast-checks``, fails when a register, register file or clock gate has no
+  clock edge in a mode.
+- The reset synchronizer's crossing entry covers the shift mode, where the synchronizer's functional input is now
+  live.
+- The interface notes, specification and integration notes close five gaps: status bit 1 and a write without
+  payload words, U, F and A before the first row after reset or a restart, the words taken while cfg_out is
+  stalled, the bound for a status reply and a word behind a waiting one, and the end of the configuration chain.
+
+The record was renewed first: ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 583c7db, the
+candidate, wrote both levels' figures in 88.4 minutes but failed sign-off's crossings check on both, since the
+reset synchronizer's entry named the func mode alone. Commit 0b46b55 widened the entry to the shift mode, and the
+crossings check then passed on the same netlist; the check writes no figure, so the record run's
+``runs/signoff.csv`` was committed as b7a3ef3. The release run was ``make signoff SIGNOFF_FLAGS=--release`` and
+then ``make views views-compare views-figures`` in one clean clone of b7a3ef3. It gave **SIGNOFF PASS** for
+``cpr`` (29 passed) and ``cpr_eco`` (30 passed) under the release bars, the check ``record`` passing on 22 of 22
+figures of both against the renewed record. Every project check, the new mode clocks check among them, and the
+equivalence proof of both final netlists passed, and ``signoff/pending`` was empty. The signoff target took 84.3
+minutes and the views 3.6 minutes. Sign-off's drc check ran on two further draws of the release database, and the
+three draws passed with no judged marker and covered 112 of the die's 242 windows together.
+
+The layout picture of the README was drawn again from the release run's ECO database. CI's command ``.ci/run``
+passed in 12.0 minutes (722 s) on a clean clone of the release commit b7a3ef3 with an empty home folder, after
+the release run (11:51 to 12:03 UTC).
+
 Release 1.5
 -----------
 
@@ -335,7 +377,8 @@ The register clock pins fell from 14.09 to 10.84 mW and the clock tree from 8.91
 1.4's database is release 1.3's. Four placements of its netlist span 0.40 mW on the workload and 0.39 mW on qam64
 (``runs/placement_spread.rst``). At 666 ps the same design drew 59.83 and 63.91 mW after its own Vt recovery,
 against that grade's 58.5 and 61.4 mW (``runs/where_666_fails.rst``). Release 1.5's five placements draw at most
-53.06 mW on the workload and 56.78 mW on qam64 (``runs/power_1_5.rst``).
+53.06 mW on the workload and 56.78 mW on qam64 (``runs/power_1_5.rst``), and release 1.6's at most 53.08 and
+56.81 mW (``runs/power_1_6.rst``).
 
 ``python3 scripts/power_breakdown.py --def build/eco/10_eco.def`` gives the power by unit and kind on a build.
 
@@ -344,8 +387,8 @@ Building an earlier release
 
 Every release builds from its own commit. Releases 1.0 and 1.1 are signed off against the limits committed with them
 (a die of at most 24,500 um2). ``signoff`` compares a checkout with the locked files beside it, which now hold the
-limits of releases 1.2 to 1.5. Releases 1.0 and 1.1 must therefore be checked out where no locked files lie beside
-them, and releases 1.2 to 1.5 where they do::
+limits of releases 1.2 to 1.6. Releases 1.0 and 1.1 must therefore be checked out where no locked files lie beside
+them, and releases 1.2 to 1.6 where they do::
 
     git worktree add /tmp/cpr-1.0 0f3aa5e       # release 1.0
     git worktree add /tmp/cpr-1.1 e075d4c       # release 1.1
@@ -354,6 +397,7 @@ them, and releases 1.2 to 1.5 where they do::
     git worktree add /tmp/cpr-1.3 6634c38       # release 1.3, also beside the locked files
     git worktree add /tmp/cpr-1.4 bd5b77a       # release 1.4, also beside the locked files
     git worktree add /tmp/cpr-1.5 b4b9093       # release 1.5, also beside the locked files
+    git worktree add /tmp/cpr-1.6 b7a3ef3       # release 1.6, also beside the locked files
     cd /tmp/cpr-1.1 && make signoff
 
 Up to release 1.4 the Makefile passes sign-off's run options in ``SIGNOFF_RECORD``, which later became
